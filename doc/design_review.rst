@@ -76,7 +76,7 @@ layout items, from the runs in ``runs/``.
        flag; minimum reset length in the specification.
      - ``reset`` run; sign-off ``gatesim`` from random starts; four-state
        reset script
-     - bench passes; gatesim and the four-state script not run yet
+     - passes: bench, sign-off ``gatesim`` and the four-state script (run 07)
    * - R7
      - A burst ends with 96 bytes in a packet and the fit gate closes, so the
        age stops and the packet never leaves.
@@ -100,8 +100,8 @@ layout items, from the runs in ``runs/``.
      - 40 um bump array per rail with pad-footprint sources, wide dense M8
        and M9 over the SRAMs; drop computed on the floorplan grid.
      - Early IR run on the floorplan; sign-off ``ir``
-     - early run 1.81% (run 02); sign-off ``ir`` 1.13% (VSS) and 0.77%
-       (VDD) at 74.4 mW (run 05, final stage rerun)
+     - passes: early run 1.81% (run 02); sign-off ``ir`` 1.12% (VSS) and
+       0.79% (VDD) at 75.1 mW (run 07)
    * - R10
      - Gate delay on gated branches only, and SRAMs clocked 150 ps early by a
        macro tree, break 80 ps of skew.
@@ -109,8 +109,11 @@ layout items, from the runs in ``runs/``.
      - One gate of the same cell on every branch; SRAM clock pins hung on the
        register tree after the tree is built.
      - Skew script after an early tree and after routing, both corners
-     - 64.0 ps at SS after the tree (placement estimate, run 04); 57.7 ps
-       extracted after routing (run 05)
+     - misses: 64.0 ps at SS after the tree (placement estimate, run 04);
+       57.7 ps extracted after routing (run 05); 89.4 ps at SS and 57.1 ps
+       at FF (run 07), where one register hung on a branch buffer of the
+       bank 1 tree is clocked 46 ps before every other sink; listed as
+       pending
    * - R11
      - Tap-gate outputs and local buffer levels routed low put only about 20%
        of trunk wire on M6 and M7.
@@ -118,7 +121,9 @@ layout items, from the runs in ``runs/``.
      - Tap gates drive the last buffers; every clock net that drives only
        buffers or gates is routed on M6 and M7, found by query.
      - Trunk-layer script after the tree and after routing
-     - misses: 91.9% after routing (run 05)
+     - misses: 91.9% after routing (run 05); 94.6% with the trunk nets on a
+       non-default rule (run 07); the rest is the drop to about 1,000 buffer
+       and gate pins; listed as pending
    * - R12
      - The fit result driving the buffer pop and the next grant in one cycle
        adds about 280 ps to the loop.
@@ -126,17 +131,18 @@ layout items, from the runs in ``runs/``.
      - The fit result is registered; the granted source is masked until it
        returns.
      - Placed timing at the slow corner
-     - -0.4 ps at placement with ideal clocks; -6.5 ps after the tree (run 04);
-       -54.1 ps extracted, the worst path ending in the fit loop (run 05)
+     - misses: -0.4 ps at placement with ideal clocks; -6.5 ps after the
+       tree (run 04); extracted -54.1 ps (run 05) and -41.9 ps (run 07), the
+       worst paths in the fit loop; listed as pending
    * - R13
      - With ``SE`` held at 1 the timer passes no edge through the gates, so
        shift paths behind gates get no hold repair.
      - minor
      - The flow repairs with ``scan_en`` free.
      - Sign-off timing in ``shift``
-     - hold in ``shift`` misses by 3.6 ps at SS; the worst paths reported
-       all start at input ports (``scan_in[11]``, ingress data), none
-       between flops (run 05)
+     - misses: hold in ``shift`` by 3.6 ps at SS (run 05) and 9.2 ps at SS
+       (run 07, ``scan_in[7]``); every path that misses starts at an input
+       port, none between flops; listed as pending
    * - R14
      - An outside divider puts the ``cfg_clk`` edge after the ``clk`` edge
        and eats hold between the clocks.
@@ -144,8 +150,9 @@ layout items, from the runs in ``runs/``.
      - 25 ps between the edges, added as uncertainty between the clocks and
        stated in the integration notes.
      - Sign-off timing in ``func`` at the fast corner
-     - hold misses at FF by 11.2 ps; the worst paths reported all start at
-       ingress inputs, none between the clocks (run 05)
+     - misses: hold at FF by 11.2 ps (run 05) and 4.2 ps (run 07, 52
+       endpoints); every path that misses starts at an input port, none
+       between the clocks; listed as pending
    * - R15
      - Four ingress ports of 269 pins at two M5 tracks a pin need at least
        104 um of the south edge.
@@ -160,7 +167,8 @@ layout items, from the runs in ``runs/``.
      - The power corner reads the SRAM through a run-time copy of its view
        with the power groups removed.
      - Sign-off ``power`` (macro power 36 mW)
-     - sign-off ``power`` passes on run 05 with the SRAMs at 3 mW each
+     - passes: sign-off ``power`` with the SRAMs at 3 mW each (run 05,
+       run 07: 75.1 mW, macros 36.3 mW)
    * - S1
      - All 24 contexts are open for slots 0 to 23 and a record for slot 24
        waits; each retry closes another packet while the first still drains,
@@ -180,8 +188,8 @@ layout items, from the runs in ``runs/``.
      - The block's own routing keeps the blockage; the abstract leaves the
        reserved tracks free and obstructs the tracks the block uses.
      - Abstract check of the hand-off LEF
-     - passes on run 05: no band within one spacing of the 1,560 reserved
-       tracks, and every one of 135,049 M6 and M7 shapes under a band
+     - passes on run 05 and on the views of run 07: no band within one
+       spacing of the 1,560 reserved tracks
    * - S3
      - With eight busy sources a single-chunk record that will close its
        packet waits up to seven grants before the fit finds out, so 16
@@ -251,9 +259,10 @@ layout items, from the runs in ``runs/``.
        12,293 buffers and stalled.
      - serious
      - Hold margin of 5 ps and a cap on hold buffers; a shorter insertion
-       delay is the lasting fix.
-     - Repair with the built tree (run 04)
-     - hold +3.3 ps with 6,906 buffers (run 04)
+       delay is the lasting fix: a BUFx24 trunk without fixed tap buffers.
+     - Repair with the built tree (runs 04 and 07)
+     - passes: hold +3.3 ps with 6,906 buffers (run 04); insertion 460 ps,
+       hold met with 2,898 buffers (run 07)
    * - B5
      - 32-byte records from all eight sources over all 32 slots. With 24
        contexts for 32 slots, many records find no open packet of their
@@ -261,11 +270,12 @@ layout items, from the runs in ``runs/``.
        once the closes outrun the drains, and packets leave with about 1.3
        records each.
      - serious
-     - None yet. Even one close for each such record leaves about four
-       records a packet when 24 contexts are open, or about 25.6 B/cycle
-       with egress busy in every cycle (an estimate), so a close policy
-       alone can only just reach the limit.
+     - Closes on demand are held back while the closed packets still
+       draining are at least the sources owed a context (commit
+       ``0ef37b9``). Packets now carry 3.75 records; what is left of the
+       miss is time in which records wait for one of the 24 contexts while
+       all 32 slots are live. No further fix yet.
      - ``demand`` run, measured window ``allslots32`` (reported, not held
        to 25 B/cycle)
-     - misses: 18.0 B/cycle in and 18.05 out, 1.32 records a packet;
-       listed as pending
+     - misses: 18.0 B/cycle in and 18.05 out, 1.32 records a packet, before
+       the change; 22.08 in and 22.39 out after it; listed as pending

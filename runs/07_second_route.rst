@@ -86,10 +86,10 @@ Our own scripts on the final database:
      - pass
 
 The skew check now fails. The tap means are balanced to 8.7 ps at SS, but
-inside the bank taps the SRAM input registers are clocked up to 70 ps
-before the fit table registers of the core tap. In run 05 the fixed buffer
-ahead of every tap and a deeper core tree hid this. The next tree has to
-balance the earliest and latest sinks of each tap, not only its mean.
+one SRAM input register of bank 1 (``ce_q`` of lane 2), which the tool's
+local tree hung on a branch buffer, is clocked at 359 ps, 46 ps before any
+other sink; the other 12,366 sinks lie between 405 and 449 ps at SS
+(arrivals read from the final database and its parasitics after the run).
 
 The trunk share rose from 91.9% to 94.6%; the rest is the drop from the M6
 and M7 wires to about 1,000 buffer and gate pins. Setup misses sit in the
