@@ -133,7 +133,7 @@ $(ROUTE_DB): $(STAMP_DIR)/route
 	$(call run_stage,flow/route.tcl,route)
 
 $(STAMP_DIR)/eco: FORCE | $(ROUTE_DB)
-	$(call stamp,$(ROUTE_DB) flow/eco.tcl $(FLOW_FILES),$(eco_settings))
+	$(call stamp,$(ROUTE_DB) flow/eco.tcl flow/eco_moves.tcl $(FLOW_FILES),$(eco_settings))
 
 $(ECO_DB): $(STAMP_DIR)/eco
 	$(call run_stage,flow/eco.tcl,eco)

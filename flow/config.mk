@@ -153,16 +153,22 @@ GRT_ADJUSTMENT    = 0.25
 GRT_TRUNK_ADJUSTMENT = 0
 GRT_HOLD_ITERATIONS  = 800
 DRT_END_ITERATION = 64
-# The ECO round's detailed route broke the connectivity of 3,636 nets on
-# the guides of a fresh global route (run 05), so the stage only extracts
-# and reports until the round is mended.
-ECO_ROUNDS        = 0
+ECO_ROUNDS        = 2
 ECO_HOLD_ITERATIONS = 800
+# Margins of the ECO round on extracted timing. Input-port paths read up to
+# 5.7 ps better in the flow than at sign-off (run 07, fast corner), since
+# their budgets count from a register chosen for both corners at once.
+ECO_SETUP_MARGIN     = 5
+ECO_HOLD_MARGIN      = 5
+ECO_PORT_HOLD_MARGIN = 12
+# The ECO route reaches no violation by its eighth iteration (run 08), so it
+# stops earlier than the first route.
+ECO_DRT_END_ITERATION = 24
 RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
 groute_settings   = GRT_ADJUSTMENT GRT_TRUNK_ADJUSTMENT GRT_HOLD_ITERATIONS HOLD_BUFFER_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 route_settings    = DRT_END_ITERATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-eco_settings      = GRT_ADJUSTMENT GRT_TRUNK_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT ECO_HOLD_ITERATIONS DONT_USE_CELLS DRT_END_ITERATION ECO_ROUNDS \
-                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES
+eco_settings      = GRT_ADJUSTMENT GRT_TRUNK_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT ECO_HOLD_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN DONT_USE_CELLS ECO_DRT_END_ITERATION ECO_ROUNDS \
+                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES LVT_CELLS SLVT_CELLS
 
 # Final database, fill and views
 # Fill goes in after routing, so it takes filler cells only: decap cells
