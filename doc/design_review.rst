@@ -109,11 +109,11 @@ layout items, from the runs in ``runs/``.
      - One gate of the same cell on every branch; SRAM clock pins hung on the
        register tree after the tree is built.
      - Skew script after an early tree and after routing, both corners
-     - misses: 64.0 ps at SS after the tree (placement estimate, run 04);
-       57.7 ps extracted after routing (run 05); 89.4 ps at SS and 57.1 ps
-       at FF (run 07), where one register hung on a branch buffer of the
-       bank 1 tree is clocked 46 ps before every other sink; listed as
-       pending
+     - passes: 64.0 ps at SS after the tree (placement estimate, run 04);
+       57.7 ps extracted after routing (run 05); 89.4 ps at SS (run 07),
+       where one register hung on a branch buffer of the bank 1 tree was
+       clocked 46 ps before every other sink; 43.5 ps at SS and 37.7 ps at
+       FF once the ECO stage moved it to a leaf net (run 08)
    * - R11
      - Tap-gate outputs and local buffer levels routed low put only about 20%
        of trunk wire on M6 and M7.
@@ -122,8 +122,8 @@ layout items, from the runs in ``runs/``.
        buffers or gates is routed on M6 and M7, found by query.
      - Trunk-layer script after the tree and after routing
      - misses: 91.9% after routing (run 05); 94.6% with the trunk nets on a
-       non-default rule (run 07); the rest is the drop to about 1,000 buffer
-       and gate pins; listed as pending
+       non-default rule (run 07); 94.7% (run 08); the rest is the drop to
+       about 1,000 buffer and gate pins; listed as pending
    * - R12
      - The fit result driving the buffer pop and the next grant in one cycle
        adds about 280 ps to the loop.
@@ -131,18 +131,20 @@ layout items, from the runs in ``runs/``.
      - The fit result is registered; the granted source is masked until it
        returns.
      - Placed timing at the slow corner
-     - misses: -0.4 ps at placement with ideal clocks; -6.5 ps after the
+     - passes: -0.4 ps at placement with ideal clocks; -6.5 ps after the
        tree (run 04); extracted -54.1 ps (run 05) and -41.9 ps (run 07), the
-       worst paths in the fit loop; listed as pending
+       worst paths in the fit loop; +7.4 ps at sign-off after the ECO
+       stage's threshold swaps (run 08)
    * - R13
      - With ``SE`` held at 1 the timer passes no edge through the gates, so
        shift paths behind gates get no hold repair.
      - minor
      - The flow repairs with ``scan_en`` free.
      - Sign-off timing in ``shift``
-     - misses: hold in ``shift`` by 3.6 ps at SS (run 05) and 9.2 ps at SS
-       (run 07, ``scan_in[7]``); every path that misses starts at an input
-       port, none between flops; listed as pending
+     - passes: hold in ``shift`` missed by 3.6 ps at SS (run 05) and 9.2 ps
+       at SS (run 07, ``scan_in[7]``), every such path from an input port;
+       +10.4 ps at SS and +0.8 ps at FF after the ECO stage's hold rounds
+       (run 08)
    * - R14
      - An outside divider puts the ``cfg_clk`` edge after the ``clk`` edge
        and eats hold between the clocks.
@@ -150,9 +152,9 @@ layout items, from the runs in ``runs/``.
      - 25 ps between the edges, added as uncertainty between the clocks and
        stated in the integration notes.
      - Sign-off timing in ``func`` at the fast corner
-     - misses: hold at FF by 11.2 ps (run 05) and 4.2 ps (run 07, 52
-       endpoints); every path that misses starts at an input port, none
-       between the clocks; listed as pending
+     - passes: hold at FF missed by 11.2 ps (run 05) and 4.2 ps (run 07, 52
+       endpoints), every such path from an input port, none between the
+       clocks; +0.8 ps at FF (run 08)
    * - R15
      - Four ingress ports of 269 pins at two M5 tracks a pin need at least
        104 um of the south edge.
@@ -279,3 +281,13 @@ layout items, from the runs in ``runs/``.
        to 25 B/cycle)
      - misses: 18.0 B/cycle in and 18.05 out, 1.32 records a packet, before
        the change; 22.08 in and 22.39 out after it; listed as pending
+   * - B6
+     - The input budgets count from the register nearest the mean clock
+       arrival. The flow times both corners in one session and picks one
+       register for both; sign-off picks one at each corner, so the flow
+       read input-port hold 5.7 ps better than sign-off at FF (run 07).
+     - minor
+     - The ECO stage repairs hold on paths from input ports with a 12 ps
+       margin, against 5 ps elsewhere.
+     - Sign-off ``slack`` after the ECO stage
+     - passes: hold +10.4 ps at SS and +0.8 ps at FF (run 08)

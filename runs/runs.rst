@@ -82,3 +82,12 @@ means the stage was not reached or the figure was not measured.
      - 0 router markers; sign-off ``drc`` and ``routing`` pass
      - 12,052 (sign-off cell area)
      - :doc:`07_second_route`
+   * - 08
+     - ECO rounds on run 07's routed database, GDS, full sign-off
+     - +7.4 (extracted, sign-off)
+     - 0
+     - +0.8 (FF, sign-off)
+     - none
+     - 0 router markers; sign-off ``drc`` and ``routing`` pass
+     - 12,082 (sign-off cell area)
+     - :doc:`08_eco_round`

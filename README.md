@@ -15,13 +15,15 @@ The picture is a globally placed database of the CI flow (standard cells are
 too small to show at this size), drawn by `scripts/layout_picture.tcl`.
 
 The block is **not signed off**. The whole flow has run to a routed
-database, GDS and a full `signoff` run in both modes (run 07, flow of
-commit `52f041b`): 23 checks pass, among them `rtl`, `routing`, `drc`,
-`lvs`, `equiv`, `gatesim`, `grid`, `ir` and `power`. Two stay open: `slack`
-(setup -41.9 ps at SS in the fit loop; hold -9.2 ps at SS and -4.2 ps at FF
-on input-port paths) and `electrical` (9 pins over the slew limit at SS).
-Of the project's own checks, trunk wire on M6 and M7 (94.6%) and core clock
-skew (89.4 ps at SS) miss. Each miss is in `signoff/pending` with its
+database, GDS and full `signoff` runs in both modes. Run 08 took run 07's
+routed database through the ECO stage (threshold-flavour swaps for setup
+and slew on extracted parasitics, two hold rounds that keep the routing
+whole, one misplaced clock sink moved to a leaf net): setup +7.4 ps at SS,
+hold +0.8 ps at FF, no slew miss, and every sign-off check passes its
+items; the run said SIGNOFF FAIL only because the pending rows of `slack`
+and `electrical` no longer covered a failure, and those rows are gone. Of the project's own checks, trunk wire on M6 and M7
+(94.7% against 95%) misses; the cell count and the all-slot 32-byte
+stream miss their targets too. Each miss is in `signoff/pending` with its
 figure and cause, and `runs/` records what was run.
 
 RTL freeze: the RTL of commit `d875c27` was frozen, with bench, coverage and
@@ -37,8 +39,9 @@ mutants pass on it (`signoff run --only lock,design,bench,coverage,mutants`).
 
 ## Targets
 
-Measured on run 07 (final database of the flow of commit `52f041b`, RTL of
-commit `0ef37b9`) unless the run column says otherwise.
+Measured on run 08 (run 07's routed database, flow of commit `52f041b`,
+through the ECO and final stages of the flow of this commit; RTL of commit
+`0ef37b9`) unless the run column says otherwise.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -47,20 +50,20 @@ commit `0ef37b9`) unless the run column says otherwise.
 | Close-to-egress latency | at most 16 cycles | 11 (workload), 14 worst over all runs | bench |
 | 40 / 48 / 72-byte streams, out | at least 25 B/cycle | 30.67 / 31.45 / 31.20 | bench `single` |
 | 32-byte records, all sources, all 32 slots | at least 25 B/cycle | 22.08 in, 22.39 out (misses) | bench `demand`, window `allslots32` |
-| Cells | about 50,000 | 76,136 at synthesis (misses) | run 07 |
-| Core clock | 1.0 GHz at SS | setup -41.9 ps (SS), hold -9.2 ps (SS) and -4.2 ps (FF), extracted, sign-off | run 07 |
-| Slew | 320 ps | 9 pins over at SS, worst 357 ps, sign-off | run 07 |
+| Cells | about 50,000 | 76,136 at synthesis, 86,405 placed with taps and repair (misses) | run 07 |
+| Core clock | 1.0 GHz at SS | setup +7.4 ps (SS); hold +10.4 ps (SS), +0.8 ps (FF); extracted, sign-off | run 08 |
+| Slew and capacitance | 320 ps, Liberty | 0 pins over; worst slew 315.7 ps at SS, sign-off | run 08 |
 | Utilization at the floorplan | 52% | 52.47% | run 07, `make check-floorplan` |
-| Static IR drop per rail | 2.5% | 1.12% (VSS), 0.79% (VDD) at 75.1 mW, sign-off `ir` | run 07 |
+| Static IR drop per rail | 2.5% | 1.12% (VSS), 0.79% (VDD) at 75.1 mW, sign-off `ir` | run 08 |
 | Coverage, lines and branches | 90% | 99.8% and 99.4% | sign-off `coverage` |
 | Mutants caught, general and control | 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20) | sign-off `mutants` |
-| SLVT share | at most 35% of cells | 1.2% of 86,002 | run 07, `make check-slvt` |
-| Idle standard-cell power | at most 15% of full load | 11.0% (4.279 of 38.825 mW, typical, extracted) | run 07, `make check-idle-power` |
-| Clock trunk wire on M6 and M7 | at least 95% | 94.6% of 7,015 um (misses) | run 07, `make check-trunk` |
-| Core clock skew | at most 80 ps | 89.4 ps (SS), 57.1 ps (FF), extracted (misses) | run 07, `make check-skew` |
-| Reserved M6 and M7 tracks | empty | empty, 115,056 shapes checked | run 07, `make check-reserved` |
-| Scan shift | 16 chains flush | passes | run 07, `make check-scan` |
-| Control outputs after reset | never unknown | passes (Icarus, four-state) | run 07, `make check-reset` |
+| SLVT share | at most 35% of cells | 1.2% of 86,405 | run 08, `make check-slvt` |
+| Idle standard-cell power | at most 15% of full load | 11.1% (4.296 of 38.880 mW, typical, extracted) | run 08, `make check-idle-power` |
+| Clock trunk wire on M6 and M7 | at least 95% | 94.7% of 7,150 um (misses) | run 08, `make check-trunk` |
+| Core clock skew | at most 80 ps | 43.5 ps (SS), 37.7 ps (FF), extracted | run 08, `make check-skew` |
+| Reserved M6 and M7 tracks | empty | empty, 115,435 shapes checked | run 08, `make check-reserved` |
+| Scan shift | 16 chains flush | passes, 3,320 shift cycles | run 08, `make check-scan` |
+| Control outputs after reset | never unknown | passes (Icarus, four-state) | run 08, `make check-reset` |
 
 Bench, coverage and mutant figures come from `signoff run` on the RTL as
 committed. The four surviving general mutants change no port in any cycle:
