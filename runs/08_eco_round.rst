@@ -105,7 +105,10 @@ failed only on their own pending rows, which no longer covered a failure
     clock_skew     40.8 ps (sign-off's own figure)
 
 The rows were taken out of ``signoff/pending`` together with the
-``clock_skew`` row.
+``clock_skew`` row, and the whole ``signoff run --record`` was run again on
+the same database (68 minutes at ``-j 10``): ``SIGNOFF PASS nesol_mce: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``, with the same slack, slew and drop figures.
 
 Own checks on the final database:
 

@@ -14,17 +14,17 @@ timeout and counters. It is one flat ASAP7 block with twelve
 The picture is a globally placed database of the CI flow (standard cells are
 too small to show at this size), drawn by `scripts/layout_picture.tcl`.
 
-The block is **not signed off**. The whole flow has run to a routed
-database, GDS and full `signoff` runs in both modes. Run 08 took run 07's
+Sign-off: `signoff run signoff/nesol_mce.toml` says **SIGNOFF PASS** on
+run 08 (28 checks pass in both modes at every corner; not applicable:
+frozen, antenna, rebuilt, levels, faults, record). Run 08 took run 07's
 routed database through the ECO stage (threshold-flavour swaps for setup
 and slew on extracted parasitics, two hold rounds that keep the routing
 whole, one misplaced clock sink moved to a leaf net): setup +7.4 ps at SS,
-hold +0.8 ps at FF, no slew miss, and every sign-off check passes its
-items; the run said SIGNOFF FAIL only because the pending rows of `slack`
-and `electrical` no longer covered a failure, and those rows are gone. Of the project's own checks, trunk wire on M6 and M7
-(94.7% against 95%) misses; the cell count and the all-slot 32-byte
-stream miss their targets too. Each miss is in `signoff/pending` with its
-figure and cause, and `runs/` records what was run.
+hold +0.8 ps at FF, no slew miss. Three targets that the sign-off does not
+judge still miss and stand in `signoff/pending` with figure and cause:
+trunk wire on M6 and M7 (94.7% against 95%, the project's own check), the
+cell count (76,136 against about 50,000) and the all-slot 32-byte stream
+(22.1 B/cycle against 25). `runs/` records what was run.
 
 RTL freeze: the RTL of commit `d875c27` was frozen, with bench, coverage and
 mutants passing on it, and the core outline for 52% of its netlist fixed
@@ -113,7 +113,7 @@ The test command is `make ci`. It runs
 the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections and the
 floorplan and scan targets), and `signoff run --early` on the placed
-database. From a clean copy with an empty HOME it took 32 minutes at 8
-threads (`CI_THREADS`) at commit `52f041b`. `build/` is a
+database. From a clean copy with an empty HOME it took 30 minutes at 8
+threads (`CI_THREADS`) at commit `07e910b`. `build/` is a
 link to a folder under `/var/cache` on the development machine and an empty
 folder in CI.
