@@ -91,3 +91,10 @@ min = 25.0
 [[goal]]
 figure = "bench_close_to_egress_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: die 237.168 x 162.000 um, the core sized for
+# 52% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 38421.0
+max = 38421.5
