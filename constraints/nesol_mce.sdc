@@ -51,8 +51,44 @@ source $sdc_dir/derates.sdc
 # Before the clock tree this is the ideal clock edge. Afterwards the budgets
 # count from the register nearest the mean clock arrival.
 source /opt/signoff/sdc.tcl
-set clk_edge [at_mean_arrival clk]
-set cfg_edge [at_mean_arrival cfg_clk]
+
+# Sign-off loads one corner at a time and picks that register for it. A
+# session with both corners loaded takes the fast corner's register, where
+# hold binds, and shifts the -max budgets by its distance from the slow
+# corner's register at the slow corner, where setup binds. OpenSTA keeps
+# one reference pin for both sides of a port's delay.
+proc port_reference {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {[dict size $means] < 2} {
+        return [list [at_mean_arrival $clock] 0.0]
+    }
+    set by_mean [lsort -real -stride 2 -index 1 $means]
+    set fast [lindex $by_mean 0]
+    set slow [lindex $by_mean end-1]
+    foreach corner [list $fast $slow] {
+        set ranked {}
+        dict for {pin corners} $pins {
+            set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $rising $name $corner]} continue
+            set off [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}]
+            lappend ranked [list $off [sta::get_full_name $pin] $pin]
+        }
+        if {![llength $ranked]} {
+            error "port_reference: $name reaches no register upright at $corner"
+        }
+        set chosen($corner) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    }
+    set latency {}
+    foreach corner [list $fast $slow] {
+        set rising [::clock_arrival::at_vertex [lindex [$chosen($corner) vertices] 0] rise 1]
+        lappend latency [dict get $rising $name $slow]
+    }
+    set shift [sta::time_sta_ui [expr {[lindex $latency 1] - [lindex $latency 0]}]]
+    list [list -clock $name -reference_pin $chosen($fast)] $shift
+}
+
+lassign [port_reference clk] clk_edge clk_shift
+lassign [port_reference cfg_clk] cfg_edge cfg_shift
 
 source $sdc_dir/ingress.sdc
 source $sdc_dir/egress.sdc

@@ -257,24 +257,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([hold_short $figures] || $ro
   # judge the nets it changes by global-route estimates, which read faster
   # than extraction (on run 05, +0.2 ps estimated against -53.6 ps
   # extracted). Registers that the tree hung on a branch buffer move to a
-  # leaf net. Hold buffers are RVT, and the hold margin covers the
-  # difference between the flow's single session of both corners and
-  # sign-off's one session a corner.
+  # leaf net. Hold buffers are RVT. The port budgets count from the
+  # register that sign-off picks at each corner (see the SDC), so input and
+  # output paths take the same margin as the rest.
   global_route -start_incremental -allow_congestion
   set moved_nets [move_branch_sinks]
   incr branch_sinks [expr {[dict size $moved_nets] / 2}]
   set_dont_use [concat $::env(LVT_CELLS) $::env(SLVT_CELLS)]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -max_iterations $::env(ECO_HOLD_ITERATIONS) -verbose
-  # Paths from the input ports get a wider margin: their budgets count from
-  # the register nearest the mean clock arrival, which the flow picks for
-  # both corners at once and sign-off for each corner alone. Paths from
-  # registers are set aside for this pass only.
-  set registers [all_registers]
-  set_false_path -hold -from $registers
-  repair_timing -hold -hold_margin $::env(ECO_PORT_HOLD_MARGIN) -skip_buffer_removal \
-    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -max_iterations $::env(ECO_HOLD_ITERATIONS) -verbose
-  unset_path_exceptions -hold -from $registers
   unset_dont_use [concat $::env(LVT_CELLS) $::env(SLVT_CELLS)]
   set_dont_use $::env(DONT_USE_CELLS)
 
