@@ -157,6 +157,7 @@ module nesol_mce_tb;
   longint host_offer_idle [SOURCES];
   longint host_idle_since [SOURCES];
   bit wake_check;
+  bit idle_check;
   longint last_accept_edge;
 
   // Quiet placements: a first beat is judged QUIET_EDGES / 2 edges later,
@@ -892,6 +893,15 @@ module nesol_mce_tb;
         report_error($sformatf("tready %b during core reset", tready_sample));
       if (out_tvalid_sample)
         report_error("out_tvalid during core reset");
+    end
+
+    // An idle port keeps tready low while its unit clock is stopped, and
+    // with no traffic and no context in use every unit clock is stopped
+    if (idle_check && core_running(edge_number)) begin
+      if (tready_sample != 0)
+        report_error($sformatf("tready %b on idle ports with no context in use", tready_sample));
+      if (out_tvalid_sample)
+        report_error("out_tvalid with no context in use");
     end
 
     // Ports accept within 4 cycles of R0
@@ -1814,7 +1824,42 @@ module nesol_mce_tb;
     flush();
     check_counters();
 
+    demand_pair(2, 6);
+    demand_pair(7, 0);
     demand_at_threshold_close();
+  endtask
+
+  // Two records that fit nothing and can open nothing, accepted at one edge
+  // from two idle ports. The arbiter grants one source a cycle, so they are
+  // decided at consecutive edges. The first closes a packet on demand. For
+  // the second, that close counts as one more closed packet against the one
+  // port owed a context (its own), so it must wait without a close. Egress
+  // is held, so no context frees and neither record retries.
+  task automatic demand_pair(int first_source, int second_source);
+    int first_key;
+    int second_key;
+    longint placed;
+    fill_contexts();
+    ready_hold = 1;
+    host_queue[first_source].push_back(plan_record(28, 4));
+    host_queue[second_source].push_back(plan_record(29, 8));
+    while (host_queue[first_source].size() > 0 || host_queue[second_source].size() > 0) step();
+    first_key = host_key[first_source];
+    second_key = host_key[second_source];
+    while (scoreboard.records[first_key].first_edge < 0 || scoreboard.records[second_key].first_edge < 0) step();
+    if (scoreboard.records[first_key].first_edge != scoreboard.records[second_key].first_edge)
+      report_error($sformatf("bench: records of in%0d and in%0d accepted at edges %0d and %0d, not at one edge",
+                             first_source, second_source, scoreboard.records[first_key].first_edge - scoreboard.r0_edge,
+                             scoreboard.records[second_key].first_edge - scoreboard.r0_edge));
+    placed = scoreboard.expected_count[COUNTER_RECORDS] - 2;
+    step(200);
+    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 1);
+    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_RECORDS), 32'(placed));
+    check_status(CONTEXTS);
+    ready_hold = 0;
+    drain_placed();
+    flush();
+    check_counters();
   endtask
 
   // A record that fits nothing and can open nothing closes a packet on
@@ -2572,7 +2617,9 @@ module nesol_mce_tb;
     // Idle with clocks running
     step(20);
     $display("FIGURE idle_start_ns %0.1f", $realtime);
+    idle_check = 1;
     step(2000);
+    idle_check = 0;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     check_status(0);
     check_counters();
@@ -2615,7 +2662,7 @@ module nesol_mce_tb;
       "latency": edge_limit = 6000;
       "single", "framing", "backpressure", "csr": edge_limit = 9000;
       "reset": edge_limit = 14000;
-      "demand": edge_limit = 24000;
+      "demand": edge_limit = 38000;
       "idle": edge_limit = 60000;
       "packing": edge_limit = 90000;
       default: edge_limit = 18000;
@@ -2626,6 +2673,7 @@ module nesol_mce_tb;
     order_valid = 0;
     finished = 0;
     wake_check = 0;
+    idle_check = 0;
     last_accept_edge = 0;
     in_payload_bytes = 0;
     out_payload_bytes = 0;
