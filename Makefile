@@ -266,13 +266,18 @@ ci:
 	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --early $(PLACE_DB)
 
 # Sign-off and the project's own checks of the targets that it does not
-# measure. Every check runs, and the target fails if any of them failed.
-OWN_CHECKS = check-skew check-trunk check-reserved check-slvt check-idle-power check-scan check-reset
+# measure. The own checks run one after another beside the sign-off, every
+# check runs, and the target fails if any of them failed.
+OWN_CHECKS    = check-skew check-trunk check-reserved check-slvt check-idle-power check-scan check-reset
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_DB) views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOG_DIR)/signoff.log 2>&1 & run=$$!; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
+	wait $$run || { echo "signoff run failed"; status=1; }; \
+	cat $(LOG_DIR)/signoff.log; \
 	exit $$status
 
 clean:

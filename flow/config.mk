@@ -137,7 +137,10 @@ TRUNK_DELAY_BUFFERS  = BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R B
 TRUNK_BALANCE_PS     = 4
 CTS_BUFFERS          = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_R
-CTS_CLUSTER_SIZE     = 20
+# Every leaf buffer is a pin on a trunk net, and the drops to those pins are
+# most of the trunk wire below M6. Clusters of 40 took the leaf buffers from
+# 633 to 325 at the same diameter, without a loss of setup at the tree.
+CTS_CLUSTER_SIZE     = 40
 CTS_CLUSTER_DIAMETER = 40
 SETUP_SLACK_MARGIN   = 0
 HOLD_SLACK_MARGIN    = 5
