@@ -35,7 +35,7 @@ VIEW_FILES   = $(VIEW_SEQ_LIBS) $(SRAM_POWER_LIB)
 FLOW_FILES = flow/common.tcl flow/rules.tcl flow/scan.tcl $(wildcard constraints/*.sdc) $(STAMP_DIR)/kit-views
 
 .PHONY: all synth kit-views floorplan pdn place dplace early-ir cts cts-repair groute route eco final \
-        check-floorplan check-skew check-trunk check-reserved check-slvt check-scan check-reset check-idle-power views power-sources ci-checks ci-flow ci \
+        check-floorplan check-skew check-trunk check-reserved check-slvt check-scan check-reset check-idle-power views power-sources picture ci-checks ci-flow ci \
         early signoff clean run-tcl FORCE
 
 all: dplace
@@ -250,6 +250,17 @@ POWER_SOURCES_FILE ?= signoff/$(DESIGN).power.toml
 
 power-sources: $(POWER_SOURCES_ODB)
 	$(call run_stage,scripts/power_sources.tcl,power_sources)
+
+# Layout pictures of the final GDS, drawn into doc/images for the README
+PICTURE_GDS ?= $(BUILD_DIR)/final/$(DESIGN).gds
+PICTURE_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
+
+picture:
+	@mkdir -p $(LOG_DIR)
+	python3 scripts/layout_picture.py --gds $(PICTURE_GDS) --def $(PICTURE_DEF) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --cell-lefs $(CELL_LEFS) --sram-lef $(SRAM_LEF) \
+	  --block doc/images/$(DESIGN).png --corner doc/images/$(DESIGN)_corner.png \
+	  --threads $(THREADS) 2>&1 | tee $(LOG_DIR)/picture.log
 
 ci-flow: synth ci-checks check-floorplan
 

@@ -9,10 +9,18 @@ one 256-bit AXI4-Stream port. An AXI4-Lite port holds the MTU, threshold,
 timeout and counters. It is one flat ASAP7 block with twelve
 `fakeram_256x64` SRAMs, built for 1.0 GHz at SS, 0.63 V, 100 C.
 
-![nesol_mce floorplan: SRAM block in the north-east, ingress pins west and south, egress east](doc/images/nesol_mce.png)
+![nesol_mce routed: SRAM block in the north-east, clock trunk in amber, ingress pins west and south, egress east](doc/images/nesol_mce.png)
 
-The picture is a globally placed database of the CI flow (standard cells are
-too small to show at this size), drawn by `scripts/layout_picture.tcl`.
+The picture is the routed final GDS of run 08, drawn by `make picture`
+(`scripts/layout_picture.py`, KLayout). Logic cells are dark blue, flip-flops
+light blue, clock-tree cells orange, the twelve SRAMs green with their pin
+edge light, M6 and M7 signal wires violet and pink, the clock trunk amber on
+every layer and the block pins red. Filler and tap cells are left out, so
+free rows stay dark: the pocket in the south-east is whitespace that the
+placer left where no pins pull logic. The reserved M6 and M7 tracks come
+every 0.256 um and can't be seen at this scale; the white frame marks the
+window of [a larger picture](doc/images/nesol_mce_corner.png) of the south
+end of the second bank channel, where they are drawn dotted under the wires.
 
 Sign-off: `signoff run signoff/nesol_mce.toml` says **SIGNOFF PASS** on
 run 08 (28 checks pass in both modes at every corner; not applicable:
