@@ -94,7 +94,7 @@ floorplan_settings   = CORE_UTILIZATION CORE_ASPECT CORE_SIZE CORE_MARGIN PLACE_
                        PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 
 # Power grid
-# The M8 and M9 pitch is a multiple of four M6 and M7 tracks (0.512 um), so
+# The M8 and M9 pitch is a multiple of four M6 and M7 tracks (0.256 um), so
 # that the straps keep off the tracks reserved for the chip.
 PDN_M5_WIDTH    = 0.12
 PDN_M5_SPACING  = 0.072
