@@ -1,84 +1,579 @@
 Integration notes
 =================
 
-These notes list what the chip must provide around ``nesol_mce`` and what it
-can rely on. Ports and registers are defined in :doc:`interface`.
+``nesol_mce`` is one flat ASAP7 block of 237.168 x 162.000 um with twelve
+``fakeram_256x64`` SRAMs, closed at 1.0 GHz at SS (0.63 V, 100 C). These
+notes are for the engineer who places it in the NIC. They give what the chip
+must provide around the block and what it can rely on. The behaviour at the
+ports is defined in :doc:`interface`, and the design itself in :doc:`plan`.
 
-Clocks
-------
-
-``clk`` (1.0 GHz) and ``cfg_clk`` (500 MHz) both enter on the north edge.
-``cfg_clk`` must be ``clk`` divided by two with its rising edges on rising
-edges of ``clk``. The block times every path between the two clocks as
-synchronous with one core period and has no synchronizer between them, so
-the two edges must arrive at the block's pins within 25 ps of each other at
-every corner. The block's constraints add these 25 ps to the uncertainty
-between the clocks, for setup and hold.
-
-Both trees are built inside the block and balanced to each other at the
-registers. The block's timing model gives the insertion delay of each clock.
-
-Resets
-------
-
-``rst_n`` and ``cfg_rst_n`` are synchronous to their clocks and active low.
-Each must be held low for the length that the interface page gives (4
-``clk`` edges and 2 ``cfg_clk`` edges). Either may be asserted alone.
-
-The block cannot resynchronise to a stream that restarts in the middle of a
-record or packet. The eight host command queues and the packet engine must
-therefore be reset whenever ``rst_n`` is asserted, and restart at a record
-boundary (ingress) and a packet boundary (egress). The AXI4-Lite master must
-be reset with ``cfg_rst_n``.
-
-Test
-----
-
-In functional operation ``scan_en`` is tied low. In the ``shift`` mode both
-clocks come from the tester at 10 ns and ``scan_en`` is high. There are 16
-chains; chain 15 holds the ``cfg_clk`` registers. Scan flip-flops have an
-inverting output, so chains invert; the flow writes each chain's length and
-inversion with the netlist.
-
-Power
------
-
-The block's supply pins are on M9. Its static IR-drop budget of 2.5% per
-rail assumes a flip-chip bump array of 40 um pitch per rail above the block,
-each bump a source of the size of its pad. A coarser array, or a feed over
-the block's edges only, must be checked again at the chip level, because the
-drops of the two levels add. Each SRAM is taken as 3 mW.
-
-Routing over the block
-----------------------
-
-Signals inside the block use M1 to M7; M8 and M9 carry only power. One M6
-track and one M7 track in four are left empty over the whole block for the
-chip's nets that cross it. The block's LEF abstract leaves those tracks free
-of obstructions, so the chip router can use them.
-
-Each obstruction band in the abstract ends one wire width and one spacing
-from a reserved track, and carries ``DESIGNRULEWIDTH 0.032`` so that the
-router applies the minimum-width spacing to it rather than the wide-wire
-spacing, which would close the track again. Note that OpenROAD's global
-router (as installed) merges all of a block's obstructions on one layer
-into one box, so it sees no M6 or M7 capacity over the block through this
-abstract. A chip flow that uses it must route the crossing nets on the
-reserved tracks by other means, for example as pre-routes.
+The figures on this page come from run 08 (``runs/08_eco_round.rst``),
+which took run 07's routed database through the ECO stage and reached
+SIGNOFF PASS. The release run will replace them, so each table or section
+states its run once.
 
 Hand-off views
 --------------
 
-``make views`` writes the abstract, a Liberty timing model for each of the
-slow, fast and typical corners, the functional SDC after the clock tree,
-and copies of the final netlist, GDS and parasitics into
-``build/nesol_mce/handoff``. Each timing model is written in a session with
-only its own corner loaded. The models have these limits:
+``make views`` writes the views from the final database into
+``build/nesol_mce/handoff``. The rule script ``flow/rules.tcl`` and the
+constraints in ``constraints/`` go with them.
 
-* They leave out the 5% derates, so their delays are about 5% below the
-  block's own timing at the same corner.
-* Each output has one clock-to-output table (the late one), and each input
-  one setup and one hold value, so the fast model is optimistic for hold
-  checks at the chip level. Hold across the boundary should be checked flat.
-* The models are written without the block's own input driver, so the chip
-  supplies the input slews.
+.. list-table:: Hand-off files (run 08)
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``nesol_mce.lef``
+     - Abstract with the outline, pins and obstructions, the reserved M6 and
+       M7 tracks left free
+   * - ``nesol_mce_slow.lib``, ``nesol_mce_typical.lib``,
+       ``nesol_mce_fast.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+   * - ``nesol_mce.sdc``
+     - Functional constraints after the clock tree
+   * - ``nesol_mce.v``, ``nesol_mce.gds``
+     - Final netlist and layout
+   * - ``nesol_mce.slow.spef``, ``nesol_mce.typical.spef``,
+       ``nesol_mce.fast.spef``
+     - Parasitics. The kit has one set of extraction rules, so the three
+       files hold the same extraction.
+   * - ``build/nesol_mce/scan/chains.txt``
+     - Scan chain order, written at placement. ``make views`` does not copy
+       it into the hand-off folder.
+
+Outline and pins
+----------------
+
+The block is placed at R0, because the pin sides follow the data flow. Its
+origin is the south-west corner of the outline, and the core is inset
+2.16 um on every side. The twelve SRAMs form one block of 136.32 x 86.16 um
+in the north-east corner, from (98.688, 73.680) to (235.008, 159.840),
+flush with the north and east core edges. That corner draws most of the
+block's current (36.3 of 75.1 mW at full load in run 08), and the worst
+VSS drop lies in it.
+
+Signal pins are on M4 on the west and east edges and on M5 on the north
+and south edges. Each pin is 0.024 um wide and reaches 0.096 um into the
+outline. The table gives the pin centres along each edge, in um from the
+origin, as the abstract of run 08 has them.
+
+.. list-table:: Pin groups by edge (run 08 abstract)
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - Group
+     - Pins
+     - Edge
+     - Layer
+     - Span
+   * - ``in0_*``
+     - 269
+     - west
+     - M4
+     - y 120.636 to 159.804
+   * - ``in1_*``
+     - 269
+     - west
+     - M4
+     - y 81.132 to 120.300
+   * - ``in2_*``
+     - 269
+     - west
+     - M4
+     - y 41.676 to 80.844
+   * - ``in3_*``
+     - 269
+     - west
+     - M4
+     - y 2.172 to 41.340
+   * - ``in4_*``
+     - 269
+     - south
+     - M5
+     - x 2.172 to 30.012
+   * - ``in5_*``
+     - 269
+     - south
+     - M5
+     - x 30.204 to 58.044
+   * - ``in6_*``
+     - 269
+     - south
+     - M5
+     - x 58.284 to 86.124
+   * - ``in7_*``
+     - 269
+     - south
+     - M5
+     - x 86.316 to 114.156
+   * - ``out_*``
+     - 291
+     - east
+     - M4
+     - y 2.172 to 72.588, below the SRAMs
+   * - ``csr_*``
+     - 98
+     - north
+     - M5
+     - x 2.172 to 71.244
+   * - ``cfg_rst_n``, ``rst_n``, ``scan_en``
+     - 3
+     - north
+     - M5
+     - x 71.964, 72.684 and 73.404
+   * - ``scan_in[15:0]``
+     - 16
+     - north
+     - M5
+     - x 74.076 to 84.780
+   * - ``scan_out[15:0]``
+     - 16
+     - north
+     - M5
+     - x 85.500 to 96.156
+   * - ``cfg_clk``, ``clk``
+     - 2
+     - north
+     - M5
+     - x 96.876 and 97.596
+   * - ``VDD``, ``VSS``
+     - 23 straps each
+     - whole area
+     - M9
+     - see `Supplies`_
+
+The abstract of run 08 obstructs M1 to M5, M8 and M9 over the whole
+outline. Chip signals cross the block only on the reserved M6 and M7 tracks
+(see `Routing over the block`_).
+
+Supplies
+--------
+
+The supply pins are the block's own M9 straps. Each net has 23 vertical
+straps of 1.6 um at a 10.24 um pitch from y 2.151 to 159.849 um, VDD from
+x 8.24 um and VSS from x 3.12 um, so the two nets alternate every 5.12 um.
+The block has no supply pin on any other layer.
+
+The static IR drop was computed with the block fed from a flip-chip bump
+array of 40 um pitch per rail, with 16 um pads, and not over all of its
+straps. VDD pads are centred at (20 + 40i, 20 + 40j) um and VSS pads at
+(40 + 40i, 40 + 40j) um from the origin. Each pad feeds every M9 strap of
+its net that runs under it, at points 2 um apart over the pad. On this
+outline 24 VDD pads (288 feed points) and 20 VSS pads (279 feed points)
+land on the straps. The points are in ``signoff/nesol_mce.power.toml``,
+written by ``scripts/power_sources.tcl`` (``make power-sources``). A chip
+whose bumps over the block lie elsewhere or farther apart must compute the
+block's drop again with its own feed points.
+
+.. list-table:: Static IR drop (run 08, sign-off ``ir``)
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Rail
+     - Block drop
+     - Left for the chip
+     - Worst point
+   * - VDD
+     - 0.79% (5.55 mV)
+     - 1.71% (11.95 mV)
+     - clock buffer of the bank 0 gate, at (125.712, 106.650)
+   * - VSS
+     - 1.12% (7.86 mV)
+     - 1.38% (9.64 mV)
+     - SRAM of bank 2, lane 2, at (226.648, 138.624)
+
+The drop was computed at 75.1 mW, the sign-off's power over the workload
+run at the typical corner (TT, 0.70 V), with each SRAM taken as 3 mW
+(36.3 mW for the twelve). The limit is 2.5% per rail for the whole path from
+bump to cell. The drops of the two levels add, so whatever the chip loses
+between its bumps and the block's straps must fit in the share that the
+block leaves. Current density and dynamic drop were not analysed.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``cfg_clk`` at 500 MHz. ``cfg_clk`` must be
+``clk`` divided by two outside the block, with each of its rising edges on a
+rising edge of ``clk``. The block has no synchronizer between the two
+clocks, and every path between them is timed as synchronous with one core
+period. The chip must therefore deliver the two edges to the block's pins
+within 25 ps of each other, at every corner and in both modes. The
+constraints add these 25 ps to the uncertainty between the clocks (55 ps
+for setup, 33 ps for hold). The two pins sit 0.72 um apart on the north
+edge, so a chip tree can end both at one point.
+
+Each pin drives one root buffer (``BUFx24_ASAP7_75t_R``). The block builds
+both trees and balances them to each other at its registers. The timing
+models state the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on each clock pin. These are single values that do
+not depend on the slew the chip delivers. The mean arrival at the registers
+is the sign-off's own figure, and the port budgets count from it.
+
+.. list-table:: Insertion delay, rising edge (run 08), ps
+   :header-rows: 1
+   :widths: 16 16 20 20 28
+
+   * - Clock
+     - Corner
+     - Model minimum
+     - Model maximum
+     - Mean at the registers
+   * - ``clk``
+     - SS
+     - 355.0
+     - 414.7
+     - 397.6
+   * - ``clk``
+     - TT
+     - 258.1
+     - 306.5
+     - 288.3
+   * - ``clk``
+     - FF
+     - 201.5
+     - 246.3
+     - 225.2
+   * - ``cfg_clk``
+     - SS
+     - 377.2
+     - 405.0
+     - 403.3
+   * - ``cfg_clk``
+     - TT
+     - 264.9
+     - 283.0
+     - 281.8
+   * - ``cfg_clk``
+     - FF
+     - 200.1
+     - 213.6
+     - 212.3
+
+The chip should balance the two clock pins to each other within the 25 ps,
+not to the two insertion delays, because the block has already balanced its
+two trees to each other. The spread between a model's minimum and maximum
+is not the block's skew. The skew below is measured over the register and
+SRAM clock pins alone.
+
+.. list-table:: Clock skew (run 08, extracted)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Measure
+     - Skew
+     - Source
+   * - ``clk``, 12,367 register and SRAM clock pins, SS
+     - 43.5 ps
+     - ``make check-skew``
+   * - ``clk``, same pins, FF
+     - 37.7 ps
+     - ``make check-skew``
+   * - ``cfg_clk`` mean against ``clk`` mean, SS and FF
+     - +7.6 ps and -13.7 ps
+     - ``make check-skew``
+   * - ``clk``, largest offset of a port register from the mean, SS
+     - 18.3 ps
+     - sign-off ``clocks``
+   * - Core clock skew, sign-off's own figure
+     - 40.8 ps
+     - sign-off ``clocks``
+
+Clock gating in idle
+~~~~~~~~~~~~~~~~~~~~
+
+The block gates its own clock branches at 15 tap gates, and the chip's tree
+up to the pins keeps running. When the block is idle (no traffic and no
+packet open or draining), only the always-on branch (reset and wake
+registers, the core's copies of the CSR values, the counters and the
+close-time counter) and the CSR branch are clocked. The load at each clock
+pin is the root buffer in idle and in traffic alike, so gating changes the
+block's current and never the chip's clock timing. An idle ingress port
+keeps ``tready`` low until its branch runs and raises it within two cycles
+after ``tvalid`` rises, so no beat is lost.
+
+.. list-table:: Power at the typical corner (run 08, ``make check-idle-power``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Workload
+     - Idle
+   * - Clock network
+     - 8.46 mW
+     - 0.67 mW
+   * - Standard cells in all
+     - 38.88 mW
+     - 4.30 mW
+
+The step from idle to full load follows within a few cycles of the first
+``tvalid``. Its effect on the chip's dynamic drop has not been analysed.
+
+Port budgets
+------------
+
+The block's constraints give the outside of every port part of the period.
+Both the input and the output budgets count from the mean arrival of the
+clock at the block's registers (the table above), not from the clock pin.
+The registers of the host queues, the packet engine and the AXI4-Lite
+master must therefore be clocked in step with the block's registers. A chip
+tree does this by taking the model's insertion delay on the block's clock
+pin. Any skew left between them comes out of the budgets, on setup at the
+long end and on hold at the zero minimum.
+
+.. list-table:: Budgets in the func mode, outside the block
+   :header-rows: 1
+   :widths: 26 12 16 16 30
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Output load
+   * - ``in<i>_*`` (host queues, abutted)
+     - ``clk``
+     - 0 to 400 ps
+     - 0 to 400 ps
+     - 2 fF on ``in<i>_tready``
+   * - ``out_*`` (packet engine, across a channel)
+     - ``clk``
+     - 0 to 450 ps
+     - 0 to 450 ps
+     - 10 fF
+   * - ``csr_*`` (AXI4-Lite)
+     - ``cfg_clk``
+     - 0 to 1.0 ns
+     - 0 to 1.0 ns
+     - 5 fF
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 0 to 1.0 ns
+     -
+     -
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk`` (chain 15 ``cfg_clk``)
+     - 0 to 500 ps
+     - 0 to 500 ps
+     - 5 fF
+
+Every input, the clocks included, is taken as driven by
+``BUFx4_ASAP7_75t_R``. For example, a host queue must bring ``in3_tdata``
+to the pin within 400 ps of the clock edge at the block's registers,
+including its own clock-to-output delay and wire. The block then has the
+remaining 600 ps less 30 ps of uncertainty.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in a separate OpenROAD
+process with only that corner loaded, on the extracted parasitics of the
+final database. Note the following before using one:
+
+* The models carry none of the block's derates (5% on cells and nets, and
+  10% on the SRAM cells). ``write_timing_model`` does not apply
+  ``set_timing_derate``, so the chip must add its own on-chip variation.
+* The SRAM has a typical view only, which the slow and fast corners read as
+  well. Paths that touch an SRAM are estimates at every corner, in the
+  block's own timing and in any model arc that includes them.
+* The models are written without the block's input driver. With
+  ``set_driving_cell`` in force, ``write_timing_model`` counts the driver's
+  delay in every arc from the clock port, so the constraints leave it out
+  when a model is written, and the process stops if one is still there. The
+  run 08 models were written this way. The chip supplies its own input
+  slews.
+* Each output has one clock-to-output table, and each input one setup and
+  one hold value, so the earliest and latest paths through the block share
+  one number per corner. Hold across the boundary should be checked flat,
+  with the netlist and parasitics.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each must come from a
+register on its own clock. The interface page defines what each does. The
+table repeats the lengths for convenience.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 14 28 44
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Internal reset
+   * - ``rst_n``
+     - ``clk``
+     - 4 rising edges of ``clk``
+     - holds from two edges after it is first sampled low until two edges
+       after it is sampled high
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 2 rising edges of ``cfg_clk``
+     - holds from one ``cfg_clk`` edge after it is first sampled low until
+       one edge after it is sampled high
+
+Either reset may be asserted alone. A core reset alone empties the ingress
+buffers and every packet context, abandons every packet in flight, clears
+the counters and the packet sequence number and restarts the close-time
+counter. The CSR registers keep their values and the CSR port stays usable.
+A configuration reset alone abandons the AXI4-Lite transaction in progress
+and returns MTU, THRESHOLD and TIMEOUT to their reset values, which then
+apply as after a register write. The core keeps running and the counters are
+kept.
+
+The block does not resynchronise to a stream that restarts in the middle of
+a record or a packet, so the chip must follow these rules around ``rst_n``:
+
+* The eight host command queues are reset together with ``rst_n`` and
+  restart at a record boundary. Beats accepted at the first two edges at
+  which ``rst_n`` is low are discarded.
+* The packet engine is reset together with ``rst_n`` and restarts at a
+  packet boundary. A packet in progress when ``rst_n`` falls ends without
+  ``out_tlast`` and must be dropped.
+* The AXI4-Lite master is reset with ``cfg_rst_n``.
+
+Every ``in<i>_tready`` and ``out_tvalid`` stays low through the reset. The
+ports accept traffic within 4 cycles after ``rst_n`` is sampled high, and
+the bench's reset run saw the first beat accepted after 3 (run 08). The
+four-state reset check (``make check-reset``) found no unknown control
+output after either reset at these lengths (run 08).
+
+Scan
+----
+
+In the func mode ``scan_en`` is tied low. In the shift mode the tester
+drives both clocks at 10 ns (100 MHz) with their rising edges together, and
+``scan_en`` is high. Every port then has a budget of 4.0 ns. There are 16
+chains from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two
+clocks. The scan flip-flops
+shift through their inverting output, so a chain of odd length inverts its
+data.
+
+.. list-table:: Scan chains (run 08, ``build/nesol_mce/scan/chains.txt``)
+   :header-rows: 1
+   :widths: 40 14 16 30
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inverting
+   * - 0, 3, 6, 9, 12
+     - ``clk``
+     - 823
+     - yes
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``clk``
+     - 824
+     - no
+   * - 15
+     - ``cfg_clk``
+     - 124
+     - no
+
+The 16 chains hold all 12,479 flops. The chain file is written when the
+chains are stitched at placement (``flow/place.tcl`` with
+``flow/scan.tcl``). It has one line per chain with its number, clock,
+length, inversion and ports, followed by one line per flop in shift order
+from ``scan_in`` (position, instance, the polarity of its data against
+``scan_in``, and its location in um). The scan flush (``make check-scan``)
+shifted every chain of the final netlist through 3,320 cycles and found the
+lengths and inversions of this file (run 08). No test patterns are part of
+the hand-off.
+
+Routing over the block
+----------------------
+
+The product's three manufacturability rules are in ``flow/rules.tcl``,
+which every stage of the flow sources:
+
+* Clock trunks, every clock net above the last buffer before the flops and
+  gates, route on M6 and M7. The nets are found after the tree is built by
+  walking each clock from its port, and get M6 and M7 as their layer range.
+* Every flip-flop, clock gate and cell with five or more signal pins gets
+  one site of padding on each side, before every placement and
+  legalization. The padded masters are taken from every library, so cells
+  that repair adds later are padded too.
+* One M6 track and one M7 track in four are blocked over the whole outline
+  for the chip's nets. Each blockage is one wire wide on its track, so the
+  block routes on the tracks beside it.
+
+The first two rules are internal to the block. The third is what the chip
+uses. M6 runs horizontally and M7 vertically, both at the kit's 0.064 um
+pitch. The reserved tracks are those at 0.016 + 0.256k um from the origin,
+633 on M6 (y 0.016 to 161.808) and 927 on M7 (x 0.016 to 237.072). With
+the chip's own M6 and M7 tracks at the same offset and pitch, a block origin
+on a multiple of 0.064 um puts them on the chip's tracks. The reserved
+track check (``make check-reserved``) found no block shape on any of the
+1,560 tracks, of 115,435 M6 and M7 shapes (run 08).
+
+In the abstract, M6 and M7 are obstructed by bands between the reserved
+tracks. Each band ends one spacing from the edge of a wire on a reserved
+track (0.048 um from the track) and carries ``DESIGNRULEWIDTH 0.032``.
+The chip's router therefore spaces a wire from a band as from a single
+wire, because the wide-wire spacing of a wide band would close the track
+again. The abstract check in
+``flow/views.tcl`` reads the abstract back and fails when a band comes
+within one spacing of a reserved track or a block shape lies outside the
+bands.
+
+Note that OpenROAD's global router, as installed, merges all of an
+instance's obstructions on one layer into one box. Through this abstract it
+sees no M6 or M7 capacity over the block and routes crossing nets around
+it. A chip flow on OpenROAD must place the crossing nets on the reserved
+tracks by other means, for example as pre-routes.
+
+Trunk-layer and idle-power figures
+----------------------------------
+
+The hand-off includes two figures that the sign-off does not measure. Both
+come from the project's own scripts on the final database of run 08.
+
+.. list-table:: Own figures (run 08)
+   :header-rows: 1
+   :widths: 22 12 28 20 18
+
+   * - Figure
+     - Target
+     - Measured
+     - Script
+     - Make target
+   * - Clock trunk wire on M6 and M7
+     - at least 95%
+     - 94.7% of 7,150.4 um on 151 trunk nets, routed wires (misses)
+     - ``scripts/trunk_layers.tcl``
+     - ``make check-trunk``
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 11.1% (4.296 of 38.880 mW)
+     - ``scripts/idle_power.py``
+     - ``make check-idle-power``
+
+Of the trunk wire, 3,932.1 um lie on M6 and 2,839.7 um on M7. The rest
+(378.6 um, from M2 to M5) is mostly the drop from the trunk nets to about
+1,000 buffer and gate pins. The miss stands in ``signoff/pending`` with its
+figure and cause. The idle figure compares the bench's idle run, after the
+last packet has drained (4,138.8 to 6,138.8 ns), with its workload run
+(1,513.8 to 6,513.8 ns). Both are simulated on the final netlist and
+powered at the typical corner on the extracted parasitics with propagated
+clocks, with every pin annotated.
+
+To measure them again, run the targets from the repository's root:
+
+.. code-block:: sh
+
+   make check-trunk
+   make check-idle-power
+
+``check-trunk`` reads ``TRUNK_ODB`` (by default
+``build/nesol_mce/final/nesol_mce.odb``) and writes its figures to
+``build/nesol_mce/logs/check_trunk.log``. ``check-idle-power`` reads
+``IDLE_POWER_NETLIST``, ``IDLE_POWER_ODB`` and ``IDLE_POWER_SPEF`` (the
+final netlist, database and typical parasitics by default) and writes the
+activity, the power reports and ``idle_power.json`` into
+``IDLE_POWER_DIR`` (``build/nesol_mce/idle_power``), with its log in
+``build/nesol_mce/logs/check_idle_power.log``. ``THREADS`` sets the
+threads of its bench build and power runs. Each prints one PASS or FAIL
+line with the figure and fails when its input is missing. ``make signoff``
+runs both with the project's other checks.

@@ -334,9 +334,52 @@ Throughput and latency
 ----------------------
 
 The block places at most one record per cycle and moves up to two beats of
-one record per cycle. With all eight ports busy, records of 32 bytes or
-more, and ``out_tready`` high, it sustains at least 25 payload bytes per
-cycle in and out.
+one record per cycle. With all eight ports busy and ``out_tready`` high, it
+sustains at least 25 payload bytes per cycle in and out for the traffic
+below, with the registers at their reset values unless the table says
+otherwise. The bench holds each of these runs to 25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 15 15
+
+   * - Traffic from every port
+     - Bench run, window
+     - In (B/cycle)
+     - Out (B/cycle)
+   * - Records of 32 to 256 bytes in 8-byte steps, all 32 slots
+     - ``workload``, ``payload``
+     - 29.84
+     - 29.40
+   * - 40-byte records, one slot
+     - ``single``, ``single40``
+     - 34.84
+     - 30.67
+   * - 48-byte records, one slot
+     - ``single``, ``single48``
+     - 33.25
+     - 31.45
+   * - 72-byte records, one slot
+     - ``single``, ``single72``
+     - 31.20
+     - 31.20
+   * - 40-byte records, one slot, THRESHOLD equal to the MTU
+     - ``demand``, ``thrmtu40``
+     - 31.54
+     - 31.26
+   * - Records of 32 to 256 bytes, all 32 slots, THRESHOLD equal to the MTU
+     - ``demand``, ``thrmtu32``
+     - 30.14
+     - 29.93
+
+32-byte records alone, spread evenly over all 32 slots, stay below 25 bytes
+per cycle, and so below the requirement for records of 32 bytes or more. In
+the ``demand`` run (window ``allslots32``) the block takes 22.08 payload
+bytes per cycle in and sends 22.39 out, with 3.75 records a packet. There
+are more live slots than the 24 contexts, so nearly every packet of that
+stream is closed on demand after three or four records, and records that
+find no context take decisions of the fit stage without being placed. The
+limit is derived in :doc:`plan` (Throughput).
 
 A packet's close-to-egress latency runs from its start event to the edge at
 which its first beat is transferred on the egress port. The start event is

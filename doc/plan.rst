@@ -187,14 +187,8 @@ A record that is held back never waits for nothing. The limit allows a close
 whenever nothing is closed, and a closed packet frees a context, which wakes
 the waiting sources. Timeouts still close every open packet.
 
-Traffic over more slots than contexts cannot reach 25 bytes per cycle this
-way. A packet of ``R`` 32-byte records takes ``R + 1`` egress beats, so
-25 bytes per cycle needs ``R >= 3.57`` with egress busy in every cycle.
-While egress is busy one context is draining. With uniform traffic a record
-finds its slot without an open packet with probability ``(32 - K) / 32`` for
-``K`` open contexts, and each such record opens a packet unless another
-waiting record of the same slot has just opened one. Then ``K <= 23`` and
-``R <= 32 / 9 = 3.56``, even before the close-to-egress latency is counted.
+What this leaves for 32-byte records over all slots is worked out under
+`Throughput`_.
 
 Payload buffer
 --------------
@@ -252,6 +246,70 @@ four edges. With egress idle the start event is followed by the first beat
 after 10 to 11 edges, against the limit of 16; a stall for a bank conflict
 adds one edge, and a truncated record's zero chunks add one edge for each
 eight zero words after the first chunk.
+
+Throughput
+----------
+
+The fit stage places one first chunk a cycle, and a chunk carries up to
+64 bytes of one record, so the input takes 32 bytes a cycle of 32-byte
+records and more of longer ones. Egress spends one beat of every packet on
+the header, which is a small share once records are longer than 32 bytes or
+packets hold many records. The traffic that sustains 25 bytes per cycle,
+and what the bench measures for it, is listed in :doc:`interface`
+(Throughput and latency).
+
+32-byte records spread evenly over all 32 slots are the hard case, because
+there are more live slots than the 24 contexts. Two stages then spend a
+cycle on every packet without moving payload:
+
+* Egress sends a packet of ``N`` 32-byte records as ``N + 1`` beats, since
+  the 16-byte header shifts the payload by half a beat. Complete packets
+  stream back to back, so ``out <= 32N / (N + 1)`` bytes a cycle.
+* The fit stage decides one first chunk a cycle, placed or not, and a
+  32-byte record is one chunk. Packets of this stream are closed on
+  demand, because a threshold close needs 28 records and a timeout close
+  1,024 cycles, and the chunk that closes one is not placed. With ``phi``
+  decisions that place nothing for each packet, ``in <= 32N / (N + phi)``
+  bytes a cycle, and ``phi >= 1``.
+
+Both reach 25 bytes a cycle only for ``N >= 3.57``, and the fit stage only
+for ``N >= 3.57 phi``. ``N`` is set by the open contexts. A 32-byte record
+fits the open packet of its slot until the threshold, so a slot has one open
+packet at most, and with ``K`` open contexts a record finds its slot open
+with probability ``K / 32``. A record that misses opens a packet, unless a
+record of the same slot that waits with it opens one first, and it then
+joins that packet. With a share ``mu`` of the misses joining,
+``N = 32 / ((32 - K)(1 - mu))``. The packet that egress reads stays draining
+until its last row is read, so ``K <= 23`` while egress sends.
+
+With ``mu = 0`` this would give ``N <= 32 / 9 = 3.56`` and at most 24.98
+bytes a cycle at egress, but that does not hold. In the bench's ``demand``
+run (window ``allslots32``, the seed that the sign-off uses) the block takes
+22.08 bytes a cycle in and sends 22.39 out with 3.75 records a packet. At
+``K <= 23`` that needs ``mu >= 5%``, and at 3.75 records a packet egress
+could carry 25.3 bytes a cycle. Egress sends a beat in 89% of the cycles
+(22.39 / 32 x 4.75 / 3.75), so it does not hold the stream back.
+
+The fit stage does. At 22.08 bytes a cycle it places 0.69 records a cycle,
+so if it decides in every cycle, 0.31 decisions a cycle place nothing, which
+is ``phi = 1.68`` a packet. One of them is the close. The other 0.68 place
+nothing and close nothing: a freed context clears the wait of every waiting
+source, all of them try again, one takes the context and the others fail
+once more, and a record whose close is held back fails without one. The
+``demand`` run under Verilator seeds 2 to 12 (``+verilator+seed+2`` and so
+on) gives 21.6 to 22.5 bytes a cycle in at 3.24 to 3.54 records a packet.
+The input stays near 22 whatever the packing, as it does when the fit stage
+decides in every cycle, while an egress limit would follow ``32N / (N + 1)``
+over 24.4 to 25.0.
+
+The corrected bound is ``in = out <= 32N / (N + phi)`` with ``phi >= 1``
+and ``N = 32 / ((32 - K)(1 - mu))``, ``K <= 23``. The contexts and beats
+alone do not rule out 25 bytes a cycle, because records that join a packet
+opened by another waiting record let ``N`` pass 3.57. The decisions that
+place nothing do: 25 bytes a cycle needs ``phi <= 0.28N``, which is 0.91 to
+1.05 at 3.24 to 3.75 records a packet. Below 3.57 records a packet that is
+less than the close alone, and at 3.75 it leaves one more failed decision
+in twenty packets, against 0.68 a packet in the sign-off run.
 
 Clocks
 ------
@@ -400,11 +458,139 @@ clocks. The flow's own scan insertion does not work on this kit, so the flow
 does both steps with its own script. The gates pass the clock in shift
 because ``SE`` is ``scan_en``.
 
+Size
+----
+
+The netlist of runs 07 and 08 (``flow/synth.tcl`` on the RTL of commit
+``0ef37b9``) has 76,136 standard cells besides the twelve SRAMs. The first
+estimate was about 50,000. The difference lies in the design as specified,
+not in a setting: ``SOURCE_DEPTH`` is 2, the lowest depth allowed, and
+nothing was added or left out to meet a figure. The estimate is therefore
+76,000 cells at synthesis and about 86,000 in the final netlist (86,405 in
+run 08, with scan, the clock tree and timing and hold repair), against the
+specification's limit of 100,000 cells, which stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 22 20
+
+   * - Unit
+     - Flip-flops
+     - Inverters on flip-flop outputs
+     - Cells, hierarchical run
+   * - Ingress buffers (8)
+     - 4,360
+     - 44
+     - 21,352
+   * - Ingress data gates (8 x 256)
+     - 0
+     - 0
+     - 2,048
+   * - Arbiter
+     - 271
+     - 99
+     - 6,208
+   * - Fit table
+     - 2,613
+     - 459
+     - 20,362
+   * - Best-fit matrix
+     - 0
+     - 0
+     - 5,643
+   * - Packer
+     - 831
+     - 5
+     - 9,904
+   * - Payload buffer registers
+     - 1,638
+     - 1,605
+     - 6,721
+   * - Egress
+     - 2,088
+     - 628
+     - 9,127
+   * - CSR port and registers
+     - 122
+     - 71
+     - 1,076
+   * - CSR value copies
+     - 80
+     - 43
+     - 256
+   * - Counters
+     - 440
+     - 108
+     - 2,161
+   * - Clock gates, wake logic, resets
+     - 36
+     - 29
+     - 137
+   * - Sum
+     - 12,479
+     - 3,091
+     - 84,995
+
+The synthesized netlist is flat, but each flip-flop is named after its RTL
+register, so the flip-flops and the inverters on their outputs are counted
+by name in that netlist. The logic between the flip-flops belongs to no unit
+there, so the last column comes from the same synthesis script run with the
+hierarchy kept, which has 84,995 cells. The flat netlist is 8,859 cells
+(10%) smaller, because constants, unused outputs and shared terms are
+optimized across the unit boundaries. After ``make synth``,
+``python3 scripts/cell_breakdown.py --out DIR`` makes the hierarchical run
+in ``DIR`` and prints both tables.
+
+The eight ingress buffers and the fit table with its best-fit matrix hold
+more than half of the cells. Each ingress buffer keeps two beats of data,
+slot, length and last flag (545 flip-flops), and the fit table keeps the
+24 contexts, the completion order matrix and the F register with the
+chunk's 512 data bits (2,613 flip-flops). The best-fit matrix compares every
+pair of the 24 fills and is pure logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Cells of the frozen netlist
+     - Count
+   * - Flip-flops (DFFHQNx1)
+     - 12,479
+   * - Inverters driven straight from a flip-flop's QN
+     - 3,091
+   * - Ingress data gates (AND2x2)
+     - 2,048
+   * - Clock gates (ICGx2)
+     - 15
+   * - Buffers
+     - 7,018
+   * - Tie cells
+     - 2
+   * - Other logic
+     - 51,483
+   * - Standard cells
+     - 76,136
+
+Two effects of the kit show in these counts. The flip-flops that have a
+scan twin have only an inverted output (``DFFHQNx1`` here, ``SDFHx*`` after
+the swap), and the rising-edge flip-flop with a true output, ``DFFHQx4``,
+has no scan twin and is kept out. Where the true value is needed and the
+mapper cannot fold the inversion into the next gate, an inverter follows
+the flip-flop. Of the 12,479 flip-flops, 3,091 have one. The payload
+buffer has 1,605 of them, among them one for each of the 768 data bits of
+the holding registers and of the SRAM input registers, which pass their
+values on with no logic to fold the inversion into. The 2,048 ingress
+data gates are kit AND gates instantiated in the RTL (`Clock gating`_), so
+synthesis keeps every one. The buffers are nearly all from the mapper's
+fanout buffering.
+
 Floorplan
 ---------
 
-The outline is a rectangle of 3:2 whose core the scan-inserted cells and the
-twelve SRAMs fill to 52%. From the first synthesis (run 01):
+The outline is a rectangle near 3:2 whose core the scan-inserted cells and
+the twelve SRAMs fill to 52%. The floorplan script sized it from each
+netlist until the RTL freeze, and the netlist of the frozen RTL (run 05,
+74,452 cells) fixed it:
 
 .. list-table::
    :header-rows: 1
@@ -413,21 +599,28 @@ twelve SRAMs fill to 52%. From the first synthesis (run 01):
    * - Item
      - Area (um2)
    * - Standard cells as synthesized
-     - 9,367
+     - 9,735.5
    * - Growth from the scan flip-flop swap
-     - 891
+     - 909.1
    * - Twelve SRAMs of 16.72 x 42 um
-     - 8,427
+     - 8,426.9
    * - Sum
-     - 18,685
+     - 19,071.5
    * - Core at 52%
-     - 35,933
+     - 36,675.9
 
-At 3:2 this is 232 x 155 um; snapped to the site and row grid the core is
-231.1 x 155.5 um. These are the trial netlist's figures. The floorplan script
-recomputed them from each netlist until the RTL freeze, and the frozen
-netlist (74,452 cells) gave a core of 232.848 x 157.680 um and a die of
-237.168 x 162.000 um, which are now fixed.
+At exactly 3:2 this core would be 234.55 x 156.37 um. Its height must be a
+multiple of 2.16 um (eight rows, 45 M4 tracks), so that the SRAMs flush with
+the north edge keep their M4 pins on track, and its width a multiple of
+0.432 um (eight sites). The script rounds the height up to 73 steps,
+157.680 um, and then takes the width that gives the area, rounded up to
+539 steps, 232.848 um. The height grew by 1.31 um (0.8%) and the width
+shrank by 1.70 um (0.7%), so the core is 1.477:1 and not 1.5:1, and the
+rounding left the frozen netlist at 51.94%. The die adds a margin of
+2.16 um on every side, 237.168 x 162.000 um, which is 1.464:1. Both are
+fixed (``CORE_SIZE`` and ``CORE_MARGIN`` in ``flow/config.mk``). The
+netlist of runs 07 and 08, with the data gates, fills the same core to
+52.47% (run 07, ``make check-floorplan``).
 
 The SRAMs form a block in the north-east, flush with the north and east core
 edges so that no short row lies beside them. Each bank is a pair of SRAM
@@ -449,7 +642,7 @@ registers and read path, and opens to the south towards egress.
      - Placement
    * - ``in0`` to ``in3``
      - west
-     - 4 x 269 pins over the 155 um edge, port 0 at the north end, each
+     - 4 x 269 pins over the 157.7 um edge, port 0 at the north end, each
        port's bits together (about three M4 tracks a pin)
    * - ``in4`` to ``in7``
      - south
