@@ -35,7 +35,7 @@ VIEW_FILES   = $(VIEW_SEQ_LIBS) $(SRAM_POWER_LIB)
 FLOW_FILES = flow/common.tcl flow/rules.tcl flow/scan.tcl $(wildcard constraints/*.sdc) $(STAMP_DIR)/kit-views
 
 .PHONY: all synth kit-views floorplan pdn place dplace early-ir cts cts-repair groute route eco final \
-        check-floorplan check-skew check-trunk check-reserved check-slvt check-scan check-reset check-idle-power views power-sources picture ci-checks ci-flow ci \
+        check-floorplan check-skew check-trunk check-reserved check-slvt check-scan check-reset check-idle-power check-views views handoff power-sources picture ci-checks ci-flow ci \
         early signoff clean run-tcl FORCE
 
 all: dplace
@@ -152,17 +152,22 @@ $(REPORT_DIR)/early_ir.rpt: $(STAMP_DIR)/early-ir
 	$(call run_stage,flow/early_ir.tcl,early_ir)
 
 # Hand-off views
-# Abstract, a timing model per corner and the functional constraints are
-# written from the final database, one OpenROAD session each. The netlist,
-# GDS and parasitics are copied as final.tcl wrote them.
+# The abstract, a timing model per corner and the constraints of each mode
+# are written from the final database, one OpenROAD session each. The
+# netlist, GDS and parasitics are copied as final.tcl wrote them, with the
+# rule script, and the manifest lists them with the commit and RUN.
 HANDOFF_DIR     = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = slow fast typical
+HANDOFF_MODES   = func shift
+RUN            ?=
 FINAL_FILES     = $(FINAL_DB) $(addprefix $(basename $(FINAL_DB)),.v .gds $(foreach corner,$(HANDOFF_CORNERS),.$(corner).spef))
 HANDOFF_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
-HANDOFF_COPIES  = $(addprefix $(HANDOFF_DIR)/,$(filter-out %.odb,$(notdir $(FINAL_FILES))))
+HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN).$(mode).sdc)
+HANDOFF_COPIES  = $(addprefix $(HANDOFF_DIR)/,$(filter-out %.odb,$(notdir $(FINAL_FILES))) rules.tcl)
+HANDOFF_VIEWS   = $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_COPIES)
 
 $(STAMP_DIR)/views: FORCE | $(FINAL_DB)
-	$(call stamp,$(FINAL_FILES) flow/views.tcl $(FLOW_FILES),HANDOFF_CORNERS)
+	$(call stamp,$(FINAL_FILES) flow/views.tcl $(FLOW_FILES),HANDOFF_CORNERS HANDOFF_MODES)
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views
 	VIEW=lef $(call run_stage,flow/views.tcl,views_lef)
@@ -170,14 +175,52 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/views
 	VIEW=lib VIEW_CORNER=$* $(call run_stage,flow/views.tcl,views_lib_$*)
 
-$(HANDOFF_DIR)/$(DESIGN).sdc: $(STAMP_DIR)/views
-	VIEW=sdc $(call run_stage,flow/views.tcl,views_sdc)
+$(HANDOFF_DIR)/$(DESIGN).%.sdc: $(STAMP_DIR)/views
+	VIEW=sdc VIEW_MODE=$* $(call run_stage,flow/views.tcl,views_sdc_$*)
 
 $(HANDOFF_COPIES) &: $(STAMP_DIR)/views
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(filter-out %.odb,$(FINAL_FILES)) $(HANDOFF_DIR)/
+	cp $(filter-out %.odb,$(FINAL_FILES)) flow/rules.tcl $(HANDOFF_DIR)/
 
-views: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).sdc $(HANDOFF_COPIES)
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS) scripts/views_manifest.py FORCE
+	python3 scripts/views_manifest.py --views $(HANDOFF_DIR) --run '$(RUN)' $(notdir $(HANDOFF_VIEWS))
+
+views: $(HANDOFF_DIR)/MANIFEST
+
+# Read-back of the views by the tools that consume them: OpenSTA times the
+# netlist, parasitics and constraints flat in every mode and corner,
+# OpenROAD places the abstract in a small top and times it by each model
+# against the flat figures, and KLayout reads the GDS. Like the checks
+# below, it builds nothing and runs every time it is asked for.
+# The models are written with ideal input slews, which makes their
+# clock-to-output arcs up to 8 ps shorter than the block's own timing with
+# the constraints' input driver (run 08, slow corner). The tolerance covers
+# that and still fails a driver counted into the arcs (about 25 ps).
+READBACK_TOLERANCE_PS = 10
+STA = sta -no_init -no_splash -threads $(THREADS) -exit
+readback_result = grep -h "^RESULT" $(LOG_DIR)/$(1).log || { tail -5 $(LOG_DIR)/$(1).log; status=1; }
+
+check-views:
+	@mkdir -p $(LOG_DIR)
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  READBACK_MODE=$$mode READBACK_CORNER=$$corner $(STA) scripts/readback_timing.tcl \
+	    > $(LOG_DIR)/readback_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  $(call readback_result,readback_timing_$${mode}_$$corner); \
+	done; done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  READBACK_CORNER=$$corner $(OPENROAD) scripts/readback_views.tcl > $(LOG_DIR)/readback_views_$$corner.log 2>&1 || status=1; \
+	  $(call readback_result,readback_views_$$corner); \
+	done; \
+	klayout -zz -rd gds=$(HANDOFF_DIR)/$(DESIGN).gds -rd lef=$(HANDOFF_DIR)/$(DESIGN).lef \
+	  -rd netlist=$(HANDOFF_DIR)/$(DESIGN).v -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$(DESIGN) \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd report=$(REPORT_DIR)/readback_gds.rpt \
+	  -r scripts/readback_gds.py > $(LOG_DIR)/readback_gds.log 2>&1 || status=1; \
+	$(call readback_result,readback_gds); \
+	exit $$status
+
+handoff: views
+	$(MAKE) check-views
 
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
@@ -279,7 +322,7 @@ ci:
 # Sign-off and the project's own checks of the targets that it does not
 # measure. The own checks run one after another beside the sign-off, every
 # check runs, and the target fails if any of them failed.
-OWN_CHECKS    = check-skew check-trunk check-reserved check-slvt check-idle-power check-scan check-reset
+OWN_CHECKS    = check-skew check-trunk check-reserved check-slvt check-idle-power check-scan check-reset check-views
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 

@@ -2,7 +2,9 @@
 
 # Each session writes one view (VIEW lef, lib or sdc). A timing model gets
 # a session with only its own corner (VIEW_CORNER) loaded, because with
-# several corners loaded the model takes its arcs from the slowest one.
+# several corners loaded the model takes its arcs from the slowest one. The
+# constraints of each mode (VIEW_MODE) are written with both the slow and
+# the fast corner loaded, as the flow reads them.
 set view $::env(VIEW)
 if {$view eq "lib"} {
   set ::flow_corners [list $::env(VIEW_CORNER)]
@@ -26,8 +28,10 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set digits [expr {int(ceil(log10($dbu)))}]
 
-# Constraints of the functional mode after the clock tree
-proc read_final_constraints {} {
+# Constraints after the clock tree
+# scan_en free is a flow setting only, so it stays unset here and the views
+# carry the same case analysis as sign-off.
+proc read_final_constraints {mode} {
   foreach corner $::flow_corners {
     set spef [file rootname $::final_db].$corner.spef
     if {![file exists $spef]} {
@@ -35,38 +39,104 @@ proc read_final_constraints {} {
     }
     read_spef -corner $corner $spef
   }
-  set ::MODE func
+  set ::MODE $mode
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
 }
 
+proc read_text {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
+proc write_text {path text} {
+  set stream [open $path w]
+  puts -nonewline $stream $text
+  close $stream
+}
+
+# Constraints of one mode
+# write_sdc gives every constraint with its values and objects resolved, so
+# the file reads without the repository. It is checked for a command that
+# would still reach outside it.
 if {$view eq "sdc"} {
-  read_final_constraints
-  write_sdc -no_timestamp $handoff_dir/$::design.sdc
-  utl::info FLW 402 "Wrote $handoff_dir/$::design.sdc."
+  set mode $::env(VIEW_MODE)
+  read_final_constraints $mode
+  set sdc_file $handoff_dir/$::design.$mode.sdc
+  write_sdc -no_timestamp $sdc_file
+  set outside [regexp -all -line -inline {^\s*(source|read_sdc|package|namespace|proc)\M.*$} [read_text $sdc_file]]
+  if {[llength $outside] > 0} {
+    utl::error FLW 420 "$sdc_file is not standalone: [lindex $outside 0]"
+  }
+  utl::info FLW 402 "Wrote $sdc_file."
   exit
 }
 
+# Timing model of one corner
 if {$view eq "lib"} {
   # The chip drives the inputs. The block's own input driver would add its
   # delay to every arc from the clock port, so the constraints leave it out
   # when timing_model is set, and the session stops if one is still there.
+  # The writer also adds each output's set_load to every load of its
+  # table, so the outputs are cleared and the parasitics read again, since
+  # a load set after them is timed wrongly until they are.
   set corner $::env(VIEW_CORNER)
   set ::timing_model 1
-  read_final_constraints
+  read_final_constraints func
+  set_load 0 [all_outputs]
+  read_spef -corner $corner [file rootname $::final_db].$corner.spef
   set constraints_file $handoff_dir/$::design.$corner.model.sdc
   write_sdc -no_timestamp $constraints_file
-  set stream [open $constraints_file]
-  set constraints [read $stream]
-  close $stream
+  set constraints [read_text $constraints_file]
   file delete $constraints_file
   if {[string first set_driving_cell $constraints] >= 0} {
     utl::error FLW 403 "The constraints still set an input driver with timing_model set."
   }
+  foreach {line value} [regexp -all -line -inline {^set_load\s+(?:-\S+\s+)*([-0-9.]+)\s.*$} $constraints] {
+    if {$value != 0} {
+      utl::error FLW 425 "The constraints still load an output: $line"
+    }
+  }
 
   set lib_file $handoff_dir/${::design}_$corner.lib
-  write_timing_model -library_name ${::design}_$corner -cell_name $::design $lib_file
-  utl::info FLW 404 "Wrote $lib_file."
+  set raw_lib $handoff_dir/${::design}_$corner.raw.lib
+  write_timing_model -library_name ${::design}_$corner -cell_name $::design $raw_lib
+
+  # Supply pins
+  # The writer gives the supply ports as plain inputs. They become pg_pin
+  # groups on the library's voltage map, as in the kit's cell views, so
+  # that a tool reading the model with the abstract finds the same supplies.
+  set text [read_text $raw_lib]
+  if {![regexp {\n(\s*)nom_voltage\s*:\s*([0-9.eE+-]+)\s*;} $text -> indent voltage]} {
+    utl::error FLW 421 "$raw_lib states no nominal voltage."
+  }
+  set voltage_lines {}
+  foreach bterm [$block getBTerms] {
+    set type [[$bterm getNet] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set level [expr {$type eq "POWER" ? $voltage : 0}]
+    set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+    set pattern [format {\n(\s*)pin\("%s"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}} $name]
+    if {![regexp $pattern $text -> pin_indent]} {
+      utl::error FLW 422 "$raw_lib has no plain pin for the supply $name."
+    }
+    set group [format "\n%spg_pin(\"%s\") \{\n%s  pg_type : %s;\n%s  voltage_name : \"%s\";\n%s\}" \
+      $pin_indent $name $pin_indent $pg_type $pin_indent $name $pin_indent]
+    regsub $pattern $text [string map {\\ \\\\ & \\&} $group] text
+    lappend voltage_lines "${indent}voltage_map ($name, $level);"
+  }
+  if {[llength $voltage_lines] != 2} {
+    utl::error FLW 423 "Expected two supplies, found [llength $voltage_lines]."
+  }
+  regsub {\n(\s*)nom_voltage\s*:[^;]*;} $text "&\n[join $voltage_lines \n]" text
+  write_text $lib_file $text
+  file delete $raw_lib
+  utl::info FLW 404 "Wrote $lib_file with supply pins [join [lmap line $voltage_lines {lindex [regexp -inline {\(([^,]+),} $line] 1}] {, }]."
   exit
 }
 
@@ -78,8 +148,23 @@ if {$view eq "lib"} {
 # next track. DESIGNRULEWIDTH lets the chip's router space its wire from a
 # band as from a single wire, since the bands are wide and the wide-wire
 # spacing would leave the reserved track unusable.
+# The supply pin layer (M9) holds nothing but the supply straps, which are
+# the pins, so it gets no obstruction and the chip's grid can land on the
+# straps. Implant and other layers that no router reads are left out.
 set raw_lef $handoff_dir/$::design.raw.lef
 write_abstract_lef -bloat_occupied_layers $raw_lef
+
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set supply_layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+set supply_layers [dict keys $supply_layers]
 
 set die [$block getDieArea]
 set bands {}
@@ -147,7 +232,9 @@ foreach line $raw_lines {
     continue
   }
   if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer_name]} {
-    set skip [expr {$layer_name in $::reserved_track_layers}]
+    set layer [$tech findLayer $layer_name]
+    set skip [expr {$layer eq "NULL" || [$layer getType] ne "ROUTING" \
+      || $layer_name in $::reserved_track_layers || $layer_name in $supply_layers}]
   }
   if {$skip} {
     incr dropped
@@ -168,14 +255,14 @@ set band_count 0
 dict for {layer_name layer_bands} $bands {
   incr band_count [llength $layer_bands]
 }
-utl::info FLW 406 "Replaced $dropped M6 and M7 obstruction lines with $band_count bands."
+utl::info FLW 406 "Dropped $dropped obstruction lines (M6, M7, [join $supply_layers {, }] and non-routing layers) and wrote $band_count M6 and M7 bands."
 
 # Abstract check
 # The abstract is read back as a library. No M6 or M7 obstruction may come
 # within one spacing of a reserved track's wire, every M6 and M7 shape of
-# the block must lie within one obstruction rectangle, every other layer the
-# block uses must be obstructed over the whole outline, and every pin must
-# keep its shapes.
+# the block must lie within one obstruction rectangle, every supply layer
+# shape within a supply pin, every other layer the block uses must be
+# obstructed over the whole outline, and every pin must keep its shapes.
 read_lef -library $checked_lef
 set master [[ord::get_db] findMaster $::design]
 if {$master eq "NULL"} {
@@ -240,8 +327,8 @@ foreach layer_name $::reserved_track_layers {
 # Shapes of the block by layer
 # Wires, supply wires with their vias, and pins. A patch is taken as one
 # wire width around its anchor point, because the Tcl binding gives no
-# patch offsets. Shapes on M6 and M7 are kept for the containment check,
-# and the other layers are only recorded as used.
+# patch offsets. Shapes on M6, M7 and the supply pin layer are kept for
+# the containment checks, and the other layers are only recorded as used.
 set used_layers {}
 set shapes {}
 proc add_shape {layer x1 y1 x2 y2 owner} {
@@ -250,7 +337,7 @@ proc add_shape {layer x1 y1 x2 y2 owner} {
     return
   }
   dict set ::used_layers $name 1
-  if {$name in $::reserved_track_layers} {
+  if {$name in $::reserved_track_layers || $name in $::supply_layers} {
     dict lappend ::shapes $name [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
       [expr {max($x1, $x2)}] [expr {max($y1, $y2)}] $owner]
   }
@@ -373,11 +460,59 @@ foreach layer_name $::reserved_track_layers {
   dict set covered_summary $layer_name [list [llength $layer_shapes] $uncovered]
 }
 
+# Supply pin layer
+# Every shape of the block there must lie within one supply pin rectangle,
+# and the layer must carry no obstruction.
+set supply_boxes {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      dict lappend supply_boxes [[$box getTechLayer] getName] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+foreach layer_name $supply_layers {
+  if {[dict exists $obstruction_boxes $layer_name]} {
+    flag "The supply pin layer $layer_name carries obstructions."
+  }
+  set boxes {}
+  if {[dict exists $supply_boxes $layer_name]} {
+    set boxes [dict get $supply_boxes $layer_name]
+  }
+  set layer_shapes {}
+  if {[dict exists $shapes $layer_name]} {
+    set layer_shapes [dict get $shapes $layer_name]
+  }
+  set outside 0
+  foreach shape $layer_shapes {
+    lassign $shape x1 y1 x2 y2 owner
+    set covered 0
+    foreach box $boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$bx1 <= $x1 && $by1 <= $y1 && $bx2 >= $x2 && $by2 >= $y2} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      incr outside
+      flag [format "%s shape of %s (%s %s %s %s) is not within a supply pin." $layer_name $owner \
+        [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
+    }
+  }
+  utl::info FLW 424 [format "%s: %d supply pin rectangles, %d of %d block shapes outside them." \
+    $layer_name [llength $boxes] $outside [llength $layer_shapes]]
+}
+
 # Other layers
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set full_layers {}
 dict for {layer_name used} $used_layers {
-  if {$layer_name in $::reserved_track_layers} {
+  if {$layer_name in $::reserved_track_layers || $layer_name in $supply_layers} {
     continue
   }
   if {![dict exists $obstruction_boxes $layer_name] || $die_box ni [dict get $obstruction_boxes $layer_name]} {
