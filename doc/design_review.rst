@@ -291,3 +291,42 @@ layout items, from the runs in ``runs/``.
        margin, against 5 ps elsewhere.
      - Sign-off ``slack`` after the ECO stage
      - passes: hold +10.4 ps at SS and +0.8 ps at FF (run 08)
+   * - B7
+     - Four general mutants survive the bench: bank 0 lane 0 SRAM write
+       enable held during reads, scan enable inverted at ingress gate 2, and
+       the egress and packer activity flags held on. A dump of every output
+       in every cycle of all twelve bench runs shows no difference for
+       mutants 2, 12 and 14, and for mutant 13 only ``out_tkeep`` and
+       ``out_tlast`` one edge early while ``out_tvalid`` is low. The kit SRAM
+       returns the old word on a write cycle, and the row it writes is
+       written again before it is read; the three clock enables change only
+       idle power.
+     - minor
+     - None in the design. The bench may not reach inside the block, and
+       the mutant flow strips assertions, so no port check or assertion can
+       tell these apart. The idle power that the enables hold is measured by
+       the own idle-power script on the final netlist.
+     - ``signoff run --only bench,coverage,mutants``; ``make check-idle-power``
+     - listed: 26 of 30 general mutants caught (limit 85%)
+   * - B8
+     - Control mutant 95 (``fr_demand_used`` stuck at 0) survived: no bench
+       run had two records decided at consecutive edges with the first
+       closing a packet on demand.
+     - minor
+     - The ``demand`` run gains a directed pair of records from two idle
+       ports, accepted at one edge with every context in use and egress
+       held. The second must wait without a second close (``CLOSE_DEMAND``
+       reads 1).
+     - ``demand`` run (``demand_pair``)
+     - passes: 20 of 20 control mutants caught
+   * - B9
+     - The interface counts a port as owed a context "from the cycle its
+       head record finds no place". With two ports, records accepted 0 to 2
+       edges apart give one close on demand and 3 to 4 edges apart give two,
+       so the design counts a port as owed from the second edge after its
+       failed decision.
+     - minor
+     - None yet. The interface does not give that edge, and the bench
+       covers only records accepted at one edge, where both readings agree.
+     - ``demand`` run (``demand_pair``, same edge only)
+     - open: the exact edge is not in the interface

@@ -41,7 +41,9 @@ Core reset
 ``rst_n`` must stay low for at least 4 consecutive rising edges of ``clk``.
 The block registers it at entry and distributes it through one more register
 stage, so its internal reset takes hold two edges after E0 and ends two edges
-after R0.
+after R0. A unit whose clock is stopped at E0 takes the reset one edge later,
+once its clock gate opens. Only ``out_tkeep`` and ``out_tlast`` show this,
+at a cycle in which ``out_tvalid`` is low and they carry no value.
 
 * At edges E0 and E1 a port may still complete transfers. Ingress beats
   taken at these edges are discarded, and an egress beat sent at them belongs
