@@ -274,11 +274,14 @@ layout items, from the runs in ``runs/``.
      - serious
      - Closes on demand are held back while the closed packets still
        draining are at least the sources owed a context (commit
-       ``0ef37b9``). Packets now carry 3.75 records; what is left of the
-       miss is time in which records wait for one of the 24 contexts while
-       all 32 slots are live. No further fix yet.
+       ``0ef37b9``). Packets now carry 3.75 records, and egress could carry
+       25.3 B/cycle at that packing. What is left is the fit stage: 1.68
+       decisions a packet place nothing, most of them woken sources that
+       retry and fail (plan, Throughput). A second policy that wakes one
+       source a freed context reached 23.4 B/cycle on the bench and is not
+       adopted (run 10).
      - ``demand`` run, measured window ``allslots32`` (reported, not held
-       to 25 B/cycle)
+       to 25 B/cycle); run 10
      - misses: 18.0 B/cycle in and 18.05 out, 1.32 records a packet, before
        the change; 22.08 in and 22.39 out after it; listed as pending
    * - B6
@@ -330,3 +333,15 @@ layout items, from the runs in ``runs/``.
        covers only records accepted at one edge, where both readings agree.
      - ``demand`` run (``demand_pair``, same edge only)
      - open: the exact edge is not in the interface
+   * - B10
+     - No bench case checks that a context which egress is still reading is
+       not given to a new packet. A mutant that frees context 23 early is
+       caught today only because the retries after a free reopen it within
+       two cycles (run 10).
+     - minor
+     - None yet. A directed case would fill every context with context 23
+       the fullest, hold ``out_tready`` low during its packet, send a record
+       to an empty slot and expect one close on demand with 24 contexts in
+       use.
+     - none
+     - open

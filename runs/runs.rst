@@ -91,3 +91,13 @@ means the stage was not reached or the figure was not measured.
      - 0 router markers; sign-off ``drc`` and ``routing`` pass
      - 12,082 (sign-off cell area)
      - :doc:`08_eco_round`
+   * - 10
+     - bench only: a second close policy (wake one source a freed context)
+       in a copy of the RTL; not adopted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`10_close_policy_trial`
