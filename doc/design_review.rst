@@ -334,14 +334,15 @@ layout items, from the runs in ``runs/``.
      - ``demand`` run (``demand_pair``, same edge only)
      - open: the exact edge is not in the interface
    * - B10
-     - No bench case checks that a context which egress is still reading is
-       not given to a new packet. A mutant that frees context 23 early is
-       caught today only because the retries after a free reopen it within
-       two cycles (run 10).
+     - No bench case checked that a context which egress is still reading
+       is not given to a new packet. A fault that frees context 23 early was
+       caught only because the retries after a free reopen it within two
+       cycles (run 10).
      - minor
-     - None yet. A directed case would fill every context with context 23
-       the fullest, hold ``out_tready`` low during its packet, send a record
-       to an empty slot and expect one close on demand with 24 contexts in
-       use.
-     - none
-     - open
+     - The ``demand`` run fills 23 contexts, lets a full packet of slot 23
+       start to leave and holds ``out_tready`` with rows of it unread, then
+       sends records to an empty slot: one close on demand, 24 contexts in
+       use, and the held packet must leave whole.
+     - ``demand`` run (``demand_while_draining``); a copy of the RTL with
+       context 23 freed early fails it
+     - passes

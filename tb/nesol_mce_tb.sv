@@ -1704,9 +1704,10 @@ module nesol_mce_tb;
     check_counters();
   endtask
 
-  // Every context holds one packet of 784 to 848 bytes, in slots 0 to 23
-  task automatic fill_contexts();
-    for (int slot = 0; slot < CONTEXTS; slot++) begin
+  // The lowest contexts, every one by default, hold one packet each of 784 to
+  // 848 bytes, in slots 0 up
+  task automatic fill_contexts(int count = CONTEXTS);
+    for (int slot = 0; slot < count; slot++) begin
       host_queue[slot % SOURCES].push_back(plan_record(slot, 25));
       host_queue[slot % SOURCES].push_back(plan_record(slot, 25));
       host_queue[slot % SOURCES].push_back(plan_record(slot, 25));
@@ -1714,7 +1715,7 @@ module nesol_mce_tb;
     end
     while (!hosts_idle()) step();
     step(40);
-    check_status(CONTEXTS);
+    check_status(count);
     csr_write(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 0);
     scoreboard.clear_counter(COUNTER_CLOSE_DEMAND);
   endtask
@@ -1826,6 +1827,7 @@ module nesol_mce_tb;
 
     demand_pair(2, 6);
     demand_pair(7, 0);
+    demand_while_draining();
     demand_at_threshold_close();
   endtask
 
@@ -1857,6 +1859,64 @@ module nesol_mce_tb;
     csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_RECORDS), 32'(placed));
     check_status(CONTEXTS);
     ready_hold = 0;
+    drain_placed();
+    flush();
+    check_counters();
+  endtask
+
+  // A packet that egress is still reading keeps its context. Contexts 0 to 22
+  // hold packets below the threshold, and context 23 takes a full packet of
+  // slot 23, which closes and starts to leave. Egress is held with rows of it
+  // still unread, more than its output queue can take, so a record to an empty
+  // slot finds no free context. It closes one open packet on demand and waits,
+  // and the records queued behind it would overwrite those rows if it took
+  // context 23. Once egress runs, the packet must leave whole.
+  task automatic demand_while_draining();
+    int full_keys [4];
+    int waiting_key;
+    int guard;
+    longint placed;
+    bit whole;
+    mce_packet packet;
+    fill_contexts(CONTEXTS - 1);
+
+    // The full packet, held after its twelfth beat
+    foreach (full_keys[index])
+      send_record(5, plan_record(23, 32), full_keys[index]);
+    guard = 0;
+    while (!(in_packet && packet_beats >= 12) && guard < 400) begin
+      step();
+      guard++;
+    end
+    ready_hold = 1;
+    step(20);
+    if (!in_packet || packet_words[0][20:16] != 5'd23 || packet_beats > 20) begin
+      report_error($sformatf("bench: egress not held inside the packet of slot 23 (%0d beats sent)", packet_beats));
+      return;
+    end
+    check_status(CONTEXTS);
+
+    // A record to an empty slot, with three more behind it
+    send_record(2, plan_record(24, 32), waiting_key);
+    repeat (3) host_queue[2].push_back(plan_record(24, 32));
+    placed = scoreboard.expected_count[COUNTER_RECORDS] - 1;
+    for (int check = 0; check < 2; check++) begin
+      step(150);
+      csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 1);
+      csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_RECORDS), 32'(placed));
+      check_status(CONTEXTS);
+    end
+
+    // The held packet leaves with its four records unchanged
+    ready_hold = 0;
+    wait_delivered(full_keys[0]);
+    packet = packet_of(full_keys[0]);
+    whole = packet != null && packet.keys.size() == 4 && packet.words == 128 && packet.reason == REASON_THRESHOLD;
+    foreach (full_keys[index])
+      if (whole && packet.keys[index] != full_keys[index])
+        whole = 0;
+    if (!whole)
+      report_error("the packet that egress was reading did not leave whole");
     drain_placed();
     flush();
     check_counters();
