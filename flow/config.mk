@@ -178,7 +178,7 @@ eco_settings      = GRT_ADJUSTMENT GRT_TRUNK_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_
 FILL_CELLS      = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 CELL_GDS        = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 GDS_ALLOW_EMPTY = fakeram.*
-final_settings  = FILL_CELLS RCX_RULES CELL_GDS GDS_ALLOW_EMPTY
+final_settings  = FILL_CELLS RCX_RULES CELL_GDS GDS_ALLOW_EMPTY ECO_DRT_END_ITERATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # Checks
 CHECK_FLOORPLAN_ODB         = $(BUILD_DIR)/2_floorplan.odb

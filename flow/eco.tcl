@@ -416,14 +416,20 @@ foreach {label census} [list before $census_before after $census_after] {
 }
 close $report
 
-# A round may leave the violations that the routed database already had,
-# and nothing more.
+# Every net must have its wire. Router violations that the rounds leave go
+# to the final stage, which routes their nets again in a new session: after
+# a route stopped on DRT-1231 and was run again here, the router's later
+# iterations no longer took up the violations left (1,361 in run 09), while
+# a new session cleared them.
 set last [lindex $rounds end]
 set unrouted [dict get $last unrouted]
 set violations [expr {[dict exists $last violations] ? [dict get $last violations] : $routed_violations}]
-if {$unrouted > 0 || $violations > $routed_violations} {
+if {$unrouted > 0} {
   file copy -force $::eco_dir/routed.odb $::build_dir/9_eco_failed.odb
-  error "ECO round left $violations router violations (routed database: $routed_violations)\
-    and $unrouted nets without wire, see $::report_dir/eco.rpt."
+  error "ECO round left $unrouted nets without wire, see $::report_dir/eco.rpt."
+}
+if {$violations > $routed_violations} {
+  utl::warn FLW 305 "ECO round left $violations router violations (routed database:\
+    $routed_violations); the final stage routes their nets again."
 }
 file copy -force $::eco_dir/routed.odb $::build_dir/9_eco.odb

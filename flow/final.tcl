@@ -6,6 +6,46 @@ source flow/rules.tcl
 read_db $::build_dir/9_eco.odb
 set ::clock_tree_built 1
 read_constraints
+set block [ord::get_db_block]
+
+# Router violations left by the ECO stage
+# The nets named in the ECO's last router report lose their wires and are
+# routed again along their guides, and no violation may be left.
+set category [$block findMarkerCategory DRC]
+set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+if {$markers > 0} {
+  set drc_report $::report_dir/eco_drc.rpt
+  if {![file exists $drc_report]} {
+    error "9_eco.odb carries $markers router violations and $drc_report is missing."
+  }
+  set stream [open $drc_report]
+  set text [read $stream]
+  close $stream
+  if {[regexp -all {violation type:} $text] != $markers} {
+    error "$drc_report does not list the $markers violations that 9_eco.odb carries."
+  }
+  set nets {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source $sources {
+      if {![regexp {^net:(.*)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets $name $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 501 "$markers router violations from the ECO stage: [dict size $nets] nets routed again."
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::trunk_layers
+  detailed_route -droute_end_iter $::env(ECO_DRT_END_ITERATION) -output_drc $::report_dir/final_drc.rpt -verbose 1
+  set left [detailed_route_num_drvs]
+  if {$left > 0} {
+    write_db $::build_dir/final_failed.odb
+    error "$left router violations left after the final stage's route, see $::report_dir/final_drc.rpt."
+  }
+}
 
 set final_dir $::build_dir/final
 file mkdir $final_dir
