@@ -105,15 +105,18 @@ Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` checks that they are there.
 The project's own scripts measure only what the sign-off does not: clock
 skew, trunk layers, reserved tracks, SLVT share, idle power, the scan flush
-and the four-state reset simulation (`make signoff` runs them all).
+and the four-state reset simulation, and they read back the hand-off views
+(`make signoff` runs them all beside the sign-off).
 
 ## Use
 
     make synth          # netlist and synthesis report
     make dplace         # floorplan, power grid, placement, scan, repair
     make final          # clock tree, repair, routing, ECO, fill, GDS
-    make views          # abstract, timing models, SDC, netlist, SPEF, GDS
-    make signoff        # the sign-off and every own check
+    make views          # hand-off views and their manifest (RUN=name)
+    make handoff        # the views, read back by OpenSTA, OpenROAD and KLayout
+    make signoff        # the sign-off and every own check (SIGNOFF_FLAGS=--record)
+    make picture        # layout pictures of the final GDS into doc/images
     make ci             # the test command
 
 The test command is `make ci`. It runs
