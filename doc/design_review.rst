@@ -101,7 +101,8 @@ layout items, from the runs in ``runs/``.
        and M9 over the SRAMs; drop computed on the floorplan grid.
      - Early IR run on the floorplan; sign-off ``ir``
      - passes: early run 1.81% (run 02); sign-off ``ir`` 1.12% (VSS) and
-       0.79% (VDD) at 75.1 mW (run 07)
+       0.79% (VDD) at 75.1 mW (run 07); 1.12% on the worst rail at 73.6 mW
+       (run 09)
    * - R10
      - Gate delay on gated branches only, and SRAMs clocked 150 ps early by a
        macro tree, break 80 ps of skew.
@@ -113,7 +114,8 @@ layout items, from the runs in ``runs/``.
        57.7 ps extracted after routing (run 05); 89.4 ps at SS (run 07),
        where one register hung on a branch buffer of the bank 1 tree was
        clocked 46 ps before every other sink; 43.5 ps at SS and 37.7 ps at
-       FF once the ECO stage moved it to a leaf net (run 08)
+       FF once the ECO stage moved it to a leaf net (run 08); 72.1 ps at SS
+       and 43.4 ps at FF with leaf clusters of 40 (run 09)
    * - R11
      - Tap-gate outputs and local buffer levels routed low put only about 20%
        of trunk wire on M6 and M7.
@@ -121,9 +123,10 @@ layout items, from the runs in ``runs/``.
      - Tap gates drive the last buffers; every clock net that drives only
        buffers or gates is routed on M6 and M7, found by query.
      - Trunk-layer script after the tree and after routing
-     - misses: 91.9% after routing (run 05); 94.6% with the trunk nets on a
-       non-default rule (run 07); 94.7% (run 08); the rest is the drop to
-       about 1,000 buffer and gate pins; listed as pending
+     - passes: 95.8% of 5,377 um (run 09), with leaf clusters of 40 and
+       325 leaf buffers on the trunk nets; earlier 91.9% (run 05), 94.6%
+       with the trunk nets on a non-default rule (run 07) and 94.7% (run 08),
+       the rest being the drop to about 1,000 buffer and gate pins
    * - R12
      - The fit result driving the buffer pop and the next grant in one cycle
        adds about 280 ps to the loop.
@@ -134,7 +137,7 @@ layout items, from the runs in ``runs/``.
      - passes: -0.4 ps at placement with ideal clocks; -6.5 ps after the
        tree (run 04); extracted -54.1 ps (run 05) and -41.9 ps (run 07), the
        worst paths in the fit loop; +7.4 ps at sign-off after the ECO
-       stage's threshold swaps (run 08)
+       stage's threshold swaps (run 08); +5.6 ps at sign-off (run 09)
    * - R13
      - With ``SE`` held at 1 the timer passes no edge through the gates, so
        shift paths behind gates get no hold repair.
@@ -144,7 +147,7 @@ layout items, from the runs in ``runs/``.
      - passes: hold in ``shift`` missed by 3.6 ps at SS (run 05) and 9.2 ps
        at SS (run 07, ``scan_in[7]``), every such path from an input port;
        +10.4 ps at SS and +0.8 ps at FF after the ECO stage's hold rounds
-       (run 08)
+       (run 08); +9.2 ps at SS and +1.5 ps at FF (run 09)
    * - R14
      - An outside divider puts the ``cfg_clk`` edge after the ``clk`` edge
        and eats hold between the clocks.
@@ -154,7 +157,7 @@ layout items, from the runs in ``runs/``.
      - Sign-off timing in ``func`` at the fast corner
      - passes: hold at FF missed by 11.2 ps (run 05) and 4.2 ps (run 07, 52
        endpoints), every such path from an input port, none between the
-       clocks; +0.8 ps at FF (run 08)
+       clocks; +0.8 ps at FF (run 08); +1.5 ps at FF (run 09)
    * - R15
      - Four ingress ports of 269 pins at two M5 tracks a pin need at least
        104 um of the south edge.
@@ -170,7 +173,7 @@ layout items, from the runs in ``runs/``.
        with the power groups removed.
      - Sign-off ``power`` (macro power 36 mW)
      - passes: sign-off ``power`` with the SRAMs at 3 mW each (run 05,
-       run 07: 75.1 mW, macros 36.3 mW)
+       run 07: 75.1 mW, macros 36.3 mW; run 09: 73.6 mW, macros 36.3 mW)
    * - S1
      - All 24 contexts are open for slots 0 to 23 and a record for slot 24
        waits; each retry closes another packet while the first still drains,
@@ -264,7 +267,8 @@ layout items, from the runs in ``runs/``.
        delay is the lasting fix: a BUFx24 trunk without fixed tap buffers.
      - Repair with the built tree (runs 04 and 07)
      - passes: hold +3.3 ps with 6,906 buffers (run 04); insertion 460 ps,
-       hold met with 2,898 buffers (run 07)
+       hold met with 2,898 buffers (run 07); 2,601 buffers at the tree's
+       repair (run 09)
    * - B5
      - 32-byte records from all eight sources over all 32 slots. With 24
        contexts for 32 slots, many records find no open packet of their
@@ -286,14 +290,19 @@ layout items, from the runs in ``runs/``.
        the change; 22.08 in and 22.39 out after it; listed as pending
    * - B6
      - The input budgets count from the register nearest the mean clock
-       arrival. The flow times both corners in one session and picks one
+       arrival. The flow times both corners in one session and picked one
        register for both; sign-off picks one at each corner, so the flow
        read input-port hold 5.7 ps better than sign-off at FF (run 07).
      - minor
-     - The ECO stage repairs hold on paths from input ports with a 12 ps
-       margin, against 5 ps elsewhere.
-     - Sign-off ``slack`` after the ECO stage
-     - passes: hold +10.4 ps at SS and +0.8 ps at FF (run 08)
+     - The SDC takes the fast corner's register as the reference when both
+       corners are loaded and shifts the ``-max`` budgets by the slow
+       corner's register's distance at SS (OpenSTA keeps one reference pin
+       a port). Sign-off, with one corner, gets the same constraints as
+       before. The ECO stage's extra 12 ps hold pass on port paths was
+       removed.
+     - Sign-off ``slack`` after a rebuild without the extra pass
+     - passes: hold +1.5 ps at FF and +9.2 ps at SS, the flow's final
+       report reading +1.5 ps and +4.1 ps (run 09)
    * - B7
      - Four general mutants survive the bench: bank 0 lane 0 SRAM write
        enable held during reads, scan enable inverted at ingress gate 2, and
@@ -346,3 +355,14 @@ layout items, from the runs in ``runs/``.
      - ``demand`` run (``demand_while_draining``); a copy of the RTL with
        context 23 freed early fails it
      - passes
+   * - B11
+     - Leaf clusters of 40 registers, which took the clock trunk wire on M6
+       and M7 from 94.7% to 95.8%, put the slew at 385 of 12,479 register
+       clock pins over 60 ps at the typical corner (worst 89.5 ps). The
+       tree stage does not check that limit.
+     - serious
+     - None yet. Clusters of 30 read 96.4% of trunk wire on M6 and M7 with
+       the clock nets routed alone; the next tree is built with them, with
+       the clock-pin slew at TT checked before routing.
+     - Sign-off ``clocks``
+     - fails (run 09); listed as pending

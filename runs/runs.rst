@@ -91,6 +91,17 @@ means the stage was not reached or the figure was not measured.
      - 0 router markers; sign-off ``drc`` and ``routing`` pass
      - 12,082 (sign-off cell area)
      - :doc:`08_eco_round`
+   * - 09
+     - clean rebuild, synthesis to GDS with the ECO stage, views, full
+       sign-off and release sign-off
+     - +5.6 (extracted, sign-off)
+     - 0
+     - +1.5 (FF, sign-off)
+     - none
+     - 0 router markers after the final stage's route; sign-off ``drc``
+       and ``routing`` pass; ``clocks`` fails (clock-pin slew at TT)
+     - 12,018 (sign-off cell area)
+     - :doc:`09_clean_rebuild`
    * - 10
      - bench only: a second close policy (wake one source a freed context)
        in a copy of the RTL; not adopted
