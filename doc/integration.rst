@@ -7,39 +7,52 @@ notes are for the engineer who places it in the NIC. They give what the chip
 must provide around the block and what it can rely on. The behaviour at the
 ports is defined in :doc:`interface`, and the design itself in :doc:`plan`.
 
-The figures on this page come from run 08 (``runs/08_eco_round.rst``),
-which took run 07's routed database through the ECO stage and reached
-SIGNOFF PASS. The release run will replace them, so each table or section
+The figures on this page come from run 09 (``runs/09_clean_rebuild.rst``),
+the release run, which built the block from a clean checkout to GDS with
+leaf clusters of up to 40 registers in the clock tree. Its sign-off
+(``signoff run --record``) passes 26 checks, among them timing, IR drop,
+DRC and LVS. It fails ``clocks``, because the clock slew at 385 of the
+12,479 register clock pins is over the sign-off's 60 ps at TT (89.5 ps at
+worst), so it ends in SIGNOFF FAIL and the block is not signed off. The
+miss stands in ``signoff/pending`` with its cause. Each table or section
 states its run once.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into
-``build/nesol_mce/handoff``. The rule script ``flow/rules.tcl`` and the
-constraints in ``constraints/`` go with them.
+``build/nesol_mce/handoff``, together with a manifest. ``make handoff``
+then reads them back with the tools that will consume them (see
+`Read-back of the views`_).
 
-.. list-table:: Hand-off files (run 08)
+.. list-table:: Hand-off files (run 09)
    :header-rows: 1
    :widths: 36 64
 
    * - File
      - Contents
    * - ``nesol_mce.lef``
-     - Abstract with the outline, pins and obstructions, the reserved M6 and
-       M7 tracks left free
+     - Abstract with the outline, pins and obstructions. The reserved M6
+       and M7 tracks are left free, and so is M9 outside the supply pins.
    * - ``nesol_mce_slow.lib``, ``nesol_mce_typical.lib``,
        ``nesol_mce_fast.lib``
      - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
        (0.77 V, 0 C)
-   * - ``nesol_mce.sdc``
-     - Functional constraints after the clock tree
+   * - ``nesol_mce.func.sdc``, ``nesol_mce.shift.sdc``
+     - Constraints of the ``func`` and ``shift`` modes after the clock tree,
+       written out with every value and object resolved, so they read
+       without the repository
    * - ``nesol_mce.v``, ``nesol_mce.gds``
      - Final netlist and layout
    * - ``nesol_mce.slow.spef``, ``nesol_mce.typical.spef``,
        ``nesol_mce.fast.spef``
      - Parasitics. The kit has one set of extraction rules, so the three
        files hold the same extraction.
+   * - ``rules.tcl``
+     - The rule script ``flow/rules.tcl``, which defines the reserved tracks
+   * - ``MANIFEST``
+     - Every file above with its size and SHA-256, the commit and the run
+       (run 09: commit ``8e41f24``, clean checkout)
    * - ``build/nesol_mce/scan/chains.txt``
      - Scan chain order, written at placement. ``make views`` does not copy
        it into the hand-off folder.
@@ -52,15 +65,15 @@ origin is the south-west corner of the outline, and the core is inset
 2.16 um on every side. The twelve SRAMs form one block of 136.32 x 86.16 um
 in the north-east corner, from (98.688, 73.680) to (235.008, 159.840),
 flush with the north and east core edges. That corner draws most of the
-block's current (36.3 of 75.1 mW at full load in run 08), and the worst
+block's current (36.3 of 73.6 mW at full load in run 09), and the worst
 VSS drop lies in it.
 
 Signal pins are on M4 on the west and east edges and on M5 on the north
 and south edges. Each pin is 0.024 um wide and reaches 0.096 um into the
 outline. The table gives the pin centres along each edge, in um from the
-origin, as the abstract of run 08 has them.
+origin, as the abstract of run 09 has them.
 
-.. list-table:: Pin groups by edge (run 08 abstract)
+.. list-table:: Pin groups by edge (run 09 abstract)
    :header-rows: 1
    :widths: 30 10 10 10 40
 
@@ -145,9 +158,10 @@ origin, as the abstract of run 08 has them.
      - M9
      - see `Supplies`_
 
-The abstract of run 08 obstructs M1 to M5, M8 and M9 over the whole
-outline. Chip signals cross the block only on the reserved M6 and M7 tracks
-(see `Routing over the block`_).
+The abstract of run 09 obstructs M1 to M5 and M8 over the whole outline.
+Chip signals cross the block only on the reserved M6 and M7 tracks (see
+`Routing over the block`_). M9 carries no obstruction and is left to the
+chip's supply grid (see `Supplies`_).
 
 Supplies
 --------
@@ -155,7 +169,9 @@ Supplies
 The supply pins are the block's own M9 straps. Each net has 23 vertical
 straps of 1.6 um at a 10.24 um pitch from y 2.151 to 159.849 um, VDD from
 x 8.24 um and VSS from x 3.12 um, so the two nets alternate every 5.12 um.
-The block has no supply pin on any other layer.
+The block has no supply pin on any other layer. It has no shape on M9
+outside the straps either, so the abstract obstructs nothing on M9. The
+chip's grid can land on the straps and use the 3.52 um between them.
 
 The static IR drop was computed with the block fed from a flip-chip bump
 array of 40 um pitch per rail, with 16 um pads, and not over all of its
@@ -168,7 +184,7 @@ written by ``scripts/power_sources.tcl`` (``make power-sources``). A chip
 whose bumps over the block lie elsewhere or farther apart must compute the
 block's drop again with its own feed points.
 
-.. list-table:: Static IR drop (run 08, sign-off ``ir``)
+.. list-table:: Static IR drop (run 09, sign-off ``ir``)
    :header-rows: 1
    :widths: 16 22 22 40
 
@@ -177,15 +193,15 @@ block's drop again with its own feed points.
      - Left for the chip
      - Worst point
    * - VDD
-     - 0.79% (5.55 mV)
-     - 1.71% (11.95 mV)
-     - clock buffer of the bank 0 gate, at (125.712, 106.650)
+     - 0.76% (5.29 mV)
+     - 1.74% (12.21 mV)
+     - leaf clock buffer below the bank 0 gate, at (125.874, 86.130)
    * - VSS
-     - 1.12% (7.86 mV)
-     - 1.38% (9.64 mV)
+     - 1.12% (7.82 mV)
+     - 1.38% (9.68 mV)
      - SRAM of bank 2, lane 2, at (226.648, 138.624)
 
-The drop was computed at 75.1 mW, the sign-off's power over the workload
+The drop was computed at 73.6 mW, the sign-off's power over the workload
 run at the typical corner (TT, 0.70 V), with each SRAM taken as 3 mW
 (36.3 mW for the twelve). The limit is 2.5% per rail for the whole path from
 bump to cell. The drops of the two levels add, so whatever the chip loses
@@ -212,7 +228,7 @@ models state the insertion delay as ``min_clock_tree_path`` and
 not depend on the slew the chip delivers. The mean arrival at the registers
 is the sign-off's own figure, and the port budgets count from it.
 
-.. list-table:: Insertion delay, rising edge (run 08), ps
+.. list-table:: Insertion delay, rising edge (run 09), ps
    :header-rows: 1
    :widths: 16 16 20 20 28
 
@@ -223,34 +239,34 @@ is the sign-off's own figure, and the port budgets count from it.
      - Mean at the registers
    * - ``clk``
      - SS
-     - 355.0
-     - 414.7
-     - 397.6
+     - 342.5
+     - 426.1
+     - 404.7
    * - ``clk``
      - TT
-     - 258.1
-     - 306.5
-     - 288.3
+     - 252.0
+     - 311.7
+     - 292.5
    * - ``clk``
      - FF
-     - 201.5
-     - 246.3
-     - 225.2
+     - 198.2
+     - 247.2
+     - 228.0
    * - ``cfg_clk``
      - SS
-     - 377.2
-     - 405.0
-     - 403.3
+     - 387.2
+     - 417.0
+     - 413.9
    * - ``cfg_clk``
      - TT
-     - 264.9
-     - 283.0
-     - 281.8
+     - 272.1
+     - 291.9
+     - 289.4
    * - ``cfg_clk``
      - FF
-     - 200.1
-     - 213.6
-     - 212.3
+     - 204.5
+     - 219.4
+     - 216.9
 
 The chip should balance the two clock pins to each other within the 25 ps,
 not to the two insertion delays, because the block has already balanced its
@@ -258,7 +274,7 @@ two trees to each other. The spread between a model's minimum and maximum
 is not the block's skew. The skew below is measured over the register and
 SRAM clock pins alone.
 
-.. list-table:: Clock skew (run 08, extracted)
+.. list-table:: Clock skew (run 09, extracted)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -266,19 +282,19 @@ SRAM clock pins alone.
      - Skew
      - Source
    * - ``clk``, 12,367 register and SRAM clock pins, SS
-     - 43.5 ps
+     - 72.1 ps
      - ``make check-skew``
    * - ``clk``, same pins, FF
-     - 37.7 ps
+     - 43.4 ps
      - ``make check-skew``
    * - ``cfg_clk`` mean against ``clk`` mean, SS and FF
-     - +7.6 ps and -13.7 ps
+     - +11.3 ps and -11.7 ps
      - ``make check-skew``
    * - ``clk``, largest offset of a port register from the mean, SS
-     - 18.3 ps
+     - 22.9 ps
      - sign-off ``clocks``
    * - Core clock skew, sign-off's own figure
-     - 40.8 ps
+     - 65.4 ps
      - sign-off ``clocks``
 
 Clock gating in idle
@@ -294,7 +310,7 @@ block's current and never the chip's clock timing. An idle ingress port
 keeps ``tready`` low until its branch runs and raises it within two cycles
 after ``tvalid`` rises, so no beat is lost.
 
-.. list-table:: Power at the typical corner (run 08, ``make check-idle-power``)
+.. list-table:: Power at the typical corner (run 09, ``make check-idle-power``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -302,11 +318,11 @@ after ``tvalid`` rises, so no beat is lost.
      - Workload
      - Idle
    * - Clock network
-     - 8.46 mW
-     - 0.67 mW
+     - 6.92 mW
+     - 0.61 mW
    * - Standard cells in all
-     - 38.88 mW
-     - 4.30 mW
+     - 37.32 mW
+     - 4.24 mW
 
 The step from idle to full load follows within a few cycles of the first
 ``tvalid``. Its effect on the chip's dynamic drop has not been analysed.
@@ -364,6 +380,15 @@ to the pin within 400 ps of the clock edge at the block's registers,
 including its own clock-to-output delay and wire. The block then has the
 remaining 600 ps less 30 ps of uncertainty.
 
+In the hand-off constraints each budget names one register of its clock
+with ``-reference_pin``, the one nearest the mean arrival at FF, where hold
+binds. OpenSTA keeps one reference pin for both sides of a port's delay, so
+the ``-max`` values are shifted by that register's distance at SS from the
+register nearest the mean at SS, where setup binds. In run 09 the
+registers are ``gen_ingress[1].u_ingress.data_q[0][106]`` for ``clk``, with
+a shift of -7.2 ps (400 ps reads 392.8 ps on an input and 457.2 ps on an
+output), and ``u_csr.rdata_q[28]`` for ``cfg_clk``, with +0.2 ps.
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -377,12 +402,15 @@ final database. Note the following before using one:
 * The SRAM has a typical view only, which the slow and fast corners read as
   well. Paths that touch an SRAM are estimates at every corner, in the
   block's own timing and in any model arc that includes them.
-* The models are written without the block's input driver. With
-  ``set_driving_cell`` in force, ``write_timing_model`` counts the driver's
-  delay in every arc from the clock port, so the constraints leave it out
-  when a model is written, and the process stops if one is still there. The
-  run 08 models were written this way. The chip supplies its own input
-  slews.
+* The models are written without the block's input driver and without
+  output loads. With ``set_driving_cell`` in force, ``write_timing_model``
+  counts the driver's delay in every arc from the clock port. With
+  ``set_load`` in force, it adds each output's load to every load index of
+  that output's table, which made the egress clock-to-output arcs of the
+  run 08 models 27 to 31 ps too long at SS. The constraints therefore leave
+  out the driver and the loads when a model is written, and the process
+  stops if either is still there. The chip supplies its own input slews and
+  output loads.
 * Each output has one clock-to-output table, and each input one setup and
   one hold value, so the earliest and latest paths through the block share
   one number per corner. Hold across the boundary should be checked flat,
@@ -436,9 +464,9 @@ a record or a packet, so the chip must follow these rules around ``rst_n``:
 
 Every ``in<i>_tready`` and ``out_tvalid`` stays low through the reset. The
 ports accept traffic within 4 cycles after ``rst_n`` is sampled high, and
-the bench's reset run saw the first beat accepted after 3 (run 08). The
+the bench's reset run saw the first beat accepted after 3 (run 09). The
 four-state reset check (``make check-reset``) found no unknown control
-output after either reset at these lengths (run 08).
+output after either reset at these lengths (run 09).
 
 Scan
 ----
@@ -451,7 +479,7 @@ clocks. The scan flip-flops
 shift through their inverting output, so a chain of odd length inverts its
 data.
 
-.. list-table:: Scan chains (run 08, ``build/nesol_mce/scan/chains.txt``)
+.. list-table:: Scan chains (run 09, ``build/nesol_mce/scan/chains.txt``)
    :header-rows: 1
    :widths: 40 14 16 30
 
@@ -479,14 +507,15 @@ length, inversion and ports, followed by one line per flop in shift order
 from ``scan_in`` (position, instance, the polarity of its data against
 ``scan_in``, and its location in um). The scan flush (``make check-scan``)
 shifted every chain of the final netlist through 3,320 cycles and found the
-lengths and inversions of this file (run 08). No test patterns are part of
+lengths and inversions of this file (run 09). No test patterns are part of
 the hand-off.
 
 Routing over the block
 ----------------------
 
 The product's three manufacturability rules are in ``flow/rules.tcl``,
-which every stage of the flow sources:
+which every stage of the flow sources and the hand-off carries as
+``rules.tcl``:
 
 * Clock trunks, every clock net above the last buffer before the flops and
   gates, route on M6 and M7. The nets are found after the tree is built by
@@ -506,17 +535,18 @@ pitch. The reserved tracks are those at 0.016 + 0.256k um from the origin,
 the chip's own M6 and M7 tracks at the same offset and pitch, a block origin
 on a multiple of 0.064 um puts them on the chip's tracks. The reserved
 track check (``make check-reserved``) found no block shape on any of the
-1,560 tracks, of 115,435 M6 and M7 shapes (run 08).
+1,560 tracks, of 112,776 M6 and M7 shapes (run 09).
 
 In the abstract, M6 and M7 are obstructed by bands between the reserved
 tracks. Each band ends one spacing from the edge of a wire on a reserved
 track (0.048 um from the track) and carries ``DESIGNRULEWIDTH 0.032``.
 The chip's router therefore spaces a wire from a band as from a single
 wire, because the wide-wire spacing of a wide band would close the track
-again. The abstract check in
-``flow/views.tcl`` reads the abstract back and fails when a band comes
-within one spacing of a reserved track or a block shape lies outside the
-bands.
+again. The abstract check in ``flow/views.tcl`` reads the abstract back
+and fails when a band comes within one spacing of a reserved track or a
+block shape lies outside the bands. On run 09 it found 633 bands on M6 and
+927 on M7, none of them within one spacing of a reserved track, and all of
+the block's 79,711 M6 and 33,065 M7 shapes under a band.
 
 Note that OpenROAD's global router, as installed, merges all of an
 instance's obstructions on one layer into one box. Through this abstract it
@@ -524,13 +554,76 @@ sees no M6 or M7 capacity over the block and routes crossing nets around
 it. A chip flow on OpenROAD must place the crossing nets on the reserved
 tracks by other means, for example as pre-routes.
 
+Read-back of the views
+----------------------
+
+``make handoff`` writes the views and then runs ``make check-views``,
+which reads them as a chip flow would, from the hand-off folder and the
+kit alone:
+
+* OpenSTA (``scripts/readback_timing.tcl``) links the netlist with no
+  black box allowed, reads the SPEF of each corner and the SDC of each mode,
+  and times the block flat. It fails on a missing master, a driver without
+  parasitics, a warning while the SDC is read, a ``check_setup`` finding or
+  a negative slack.
+* OpenROAD (``scripts/readback_views.tcl``) places the abstract at R0 in a
+  small top with a margin of 10.752 um, sources ``rules.tcl`` for the top's
+  reserved tracks and routes every pin to the top's edge. It then times the
+  top with the model of each corner. The ``-reference_pin`` budgets of the
+  functional SDC are replaced by the reference register's clock arrival
+  from the flat timing, because the model hides that register. Input setup,
+  input hold and output setup must agree with the flat slack, taken without
+  derates, within 10 ps.
+* KLayout (``scripts/readback_gds.py``) reads the GDS and compares its top
+  cell, outline, pin labels and cell counts with the abstract and the
+  netlist.
+
+.. list-table:: Read-back of the run 09 views (``build/nesol_mce/reports/readback_*.rpt``)
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Read-back
+     - Result
+     - Figures
+   * - Flat timing, ``func``, SS, TT and FF
+     - pass
+     - 86,043 instances, every driver annotated, no SDC warning, no
+       ``check_setup`` finding. Worst setup +5.6 ps (SS), worst hold
+       +1.5 ps (FF).
+   * - Flat timing, ``shift``, SS, TT and FF
+     - pass
+     - Worst setup +5,415.9 ps (SS), worst hold +1.5 ps (FF)
+   * - Abstract and model in a top, SS, TT and FF
+     - pass
+     - 2,578 signal pins on their edges and layers, supply pins on M9 alone.
+       633 M6 and 927 M7 reserved tracks of the top are free over the block,
+       and no other track. 2,580 top nets routed with no violation. Input
+       setup and hold within 4.1 ps of the flat slack, output setup 3.1 to
+       7.8 ps above it.
+   * - GDS in KLayout
+     - pass
+     - One top cell, outline 237.168 x 162.000 um as in the abstract, all
+       2,580 pin labels, 204 masters with the same count as in the netlist.
+       The SRAM cell ``fakeram_256x64`` is empty.
+
+The models take an ideal slew on their inputs, so their clock-to-output
+arcs come out shorter than the flat timing with the constraints' driver on
+the clock pins, by up to 7.8 ps at SS. The tables are indexed by the
+output load alone, so the chip's clock slew does not change them, and
+output setup timed by a model is optimistic by that much. Output hold is
+reported but not judged, because a model has only one clock-to-output
+table. Its output hold slack was 10.6 to 100.8 ps above the flat figure
+(``in<i>_tready`` at SS), so hold across the boundary must be checked
+flat. The kit has no layout of the SRAM, so the chip's layout must take
+``fakeram_256x64`` from the same place as the block did.
+
 Trunk-layer and idle-power figures
 ----------------------------------
 
 The hand-off includes two figures that the sign-off does not measure. Both
-come from the project's own scripts on the final database of run 08.
+come from the project's own scripts on the final database of run 09.
 
-.. list-table:: Own figures (run 08)
+.. list-table:: Own figures (run 09)
    :header-rows: 1
    :widths: 22 12 28 20 18
 
@@ -541,23 +634,25 @@ come from the project's own scripts on the final database of run 08.
      - Make target
    * - Clock trunk wire on M6 and M7
      - at least 95%
-     - 94.7% of 7,150.4 um on 151 trunk nets, routed wires (misses)
+     - 95.8% of 5,377.3 um on 130 trunk nets, routed wires
      - ``scripts/trunk_layers.tcl``
      - ``make check-trunk``
    * - Idle standard-cell power
      - at most 15% of full load
-     - 11.1% (4.296 of 38.880 mW)
+     - 11.4% (4.242 of 37.321 mW)
      - ``scripts/idle_power.py``
      - ``make check-idle-power``
 
-Of the trunk wire, 3,932.1 um lie on M6 and 2,839.7 um on M7. The rest
-(378.6 um, from M2 to M5) is mostly the drop from the trunk nets to about
-1,000 buffer and gate pins. The miss stands in ``signoff/pending`` with its
-figure and cause. The idle figure compares the bench's idle run, after the
-last packet has drained (4,138.8 to 6,138.8 ns), with its workload run
-(1,513.8 to 6,513.8 ns). Both are simulated on the final netlist and
-powered at the typical corner on the extracted parasitics with propagated
-clocks, with every pin annotated.
+Of the trunk wire, 2,876.2 um lie on M6 and 2,276.1 um on M7. The rest
+(225.1 um, from M2 to M5) is the drop from the trunk nets to the pins of
+the leaf buffers and gates below them. Run 09 builds the local trees with
+leaf clusters of up to 40 registers, where run 08 had 20, so the trunk
+nets have fewer pins and less wire. Run 08 had 94.7% of 7,150.4 um on 151
+nets, which missed the target. The idle figure compares the bench's idle
+run, after the last packet has drained (4,138.8 to 6,138.8 ns), with its
+workload run (1,513.8 to 6,513.8 ns). Both are simulated on the final
+netlist and powered at the typical corner on the extracted parasitics with
+propagated clocks, with every pin annotated.
 
 To measure them again, run the targets from the repository's root:
 
