@@ -142,6 +142,6 @@ the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections and the
 floorplan and scan targets), and `signoff run --early` on the placed
 database. From a clean copy with an empty HOME it took 30 minutes at 8
-threads (`CI_THREADS`) at commit `07e910b`. `build/` is a
+threads (`CI_THREADS`) at commit `8447205`. `build/` is a
 link to a folder under `/var/cache` on the development machine and an empty
 folder in CI.
