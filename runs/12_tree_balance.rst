@@ -355,10 +355,40 @@ in run 11 and 6.92 and 0.61 mW in run 09.
 The earliest sink is where the trials put it. The trunk share passes by
 0.5 points, against 0.3 in run 11.
 
-Not yet run
------------
+Sign-off
+--------
 
-``signoff run --record``, the scan flush, the reset simulation and the
-views' read-back were still running when this record was written, so the
-clock-pin slew at sign-off and sign-off's timing are not yet known for this
-run.
+``signoff run`` (without ``--record``, four jobs, its own output folder)
+ran afterwards on the final database and passed::
+
+    SIGNOFF PASS nesol_mce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Sign-off figures, run 11 and run 12
+   :header-rows: 1
+
+   * - Figure
+     - Run 11
+     - Run 12
+   * - setup, SS
+     - +4.8 ps
+     - +6.4 ps
+   * - hold, FF / SS
+     - +2.5 / +11.0 ps
+     - +3.15 / +7.9 ps
+   * - clock-pin slew, TT (sign-off ``clocks``)
+     - 46.6 ps
+     - 56.9 ps
+   * - core clock skew, sign-off's own figure
+     - 78.9 ps
+     - 51.1 ps
+   * - IR drop, worst rail (VSS)
+     - 1.13% at 75.6 mW
+     - 1.12% at 75.1 mW
+   * - cell area
+     - 12,203 um2
+     - 12,048 um2
+
+The clock-pin slew at sign-off (56.9 ps) agrees with the own estimate on
+the routed leaf wires (57.0 ps), and is 3.1 ps under the limit. The scan
+flush, the reset simulation and the views' read-back were not run on
+run 12; the release run (run 16) runs them on the same flow.

@@ -128,12 +128,13 @@ means the stage was not reached or the figure was not measured.
      - clean rebuild of commit ``f2baee0`` with the local trees balanced
        inside each tap; stopped in the final stage (DRT-1231) and went on
        at ``12caf7d`` to the views and own checks; core clock skew 56.7 ps
-     - +6.4 (final stage, extracted)
+     - +6.4 (extracted, sign-off)
      - 0
-     - +3.9 (FF, final stage)
+     - +3.15 (FF, sign-off)
      - none
-     - 0 router markers after the final stage's routes
-     - not read yet (sign-off still running)
+     - 0 router markers after the final stage's routes; sign-off ``drc``
+       and ``routing`` pass; SIGNOFF PASS (29 checks)
+     - 12,048 (sign-off cell area)
      - :doc:`12_tree_balance`
    * - 13
      - no build: every own check on copies of run 11's build, each with
