@@ -52,11 +52,13 @@ source $sdc_dir/derates.sdc
 # count from the register nearest the mean clock arrival.
 source /opt/signoff/sdc.tcl
 
-# Sign-off loads one corner at a time and picks that register for it. A
-# session with both corners loaded takes the fast corner's register, where
-# hold binds, and shifts the -max budgets by its distance from the slow
-# corner's register at the slow corner, where setup binds. OpenSTA keeps
-# one reference pin for both sides of a port's delay.
+# Sign-off loads one corner at a time and picks that register for it.
+# OpenSTA keeps one reference pin for both sides of a port's delay, so a
+# session with both corners loaded takes the register nearest both means
+# (the smallest of its larger offset at the two corners), and shifts the
+# -max budgets by its distance from the slow corner's own register at the
+# slow corner. The register nearest the fast mean alone was 7.6 ps early at
+# the slow corner on run 16, which read as a hold miss on scan_in there.
 proc port_reference {clock} {
     lassign [::clock_arrival::measure $clock] name pins means
     if {[dict size $means] < 2} {
@@ -65,26 +67,29 @@ proc port_reference {clock} {
     set by_mean [lsort -real -stride 2 -index 1 $means]
     set fast [lindex $by_mean 0]
     set slow [lindex $by_mean end-1]
-    foreach corner [list $fast $slow] {
-        set ranked {}
-        dict for {pin corners} $pins {
-            set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-            if {![dict exists $rising $name $corner]} continue
-            set off [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}]
-            lappend ranked [list $off [sta::get_full_name $pin] $pin]
-        }
-        if {![llength $ranked]} {
-            error "port_reference: $name reaches no register upright at $corner"
-        }
-        set chosen($corner) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    set ranked_slow {}
+    set ranked_both {}
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name $fast] || ![dict exists $rising $name $slow]} continue
+        set off_fast [expr {abs([dict get $rising $name $fast] - [dict get $means $fast])}]
+        set off_slow [expr {abs([dict get $rising $name $slow] - [dict get $means $slow])}]
+        set pin_name [sta::get_full_name $pin]
+        lappend ranked_slow [list $off_slow $pin_name $pin]
+        lappend ranked_both [list [expr {max($off_fast, $off_slow)}] $pin_name $pin]
     }
+    if {![llength $ranked_both]} {
+        error "port_reference: $name reaches no register upright at both corners"
+    }
+    set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked_both]] 0 2]
+    set slow_register [lindex [lsort -real -index 0 [lsort -index 1 $ranked_slow]] 0 2]
     set latency {}
-    foreach corner [list $fast $slow] {
-        set rising [::clock_arrival::at_vertex [lindex [$chosen($corner) vertices] 0] rise 1]
+    foreach pin [list $reference $slow_register] {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
         lappend latency [dict get $rising $name $slow]
     }
     set shift [sta::time_sta_ui [expr {[lindex $latency 1] - [lindex $latency 0]}]]
-    list [list -clock $name -reference_pin $chosen($fast)] $shift
+    list [list -clock $name -reference_pin $reference] $shift
 }
 
 lassign [port_reference clk] clk_edge clk_shift

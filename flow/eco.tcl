@@ -244,7 +244,7 @@ if {[dict exists $figures swapped]} {
   lappend rounds [dict replace $figures label swapped0]
 }
 set branch_sinks 0
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([hold_short $figures] || $round == 1)} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([hold_short $figures] || $round == 1 || [llength [slew_violators]] > 0)} {incr round} {
   set before [placement_snapshot]
 
   # Repair
@@ -268,6 +268,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([hold_short $figures] || $ro
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -max_iterations $::env(ECO_HOLD_ITERATIONS) -verbose
   unset_dont_use [concat $::env(LVT_CELLS) $::env(SLVT_CELLS)]
   set_dont_use $::env(DONT_USE_CELLS)
+
+  # Slew
+  # The flavour swaps leave a pin over its limit when its driver is already
+  # SLVT. On run 16 one BUFx5 SLVT drove 83 loads at 344 ps at the slow
+  # corner, so such nets are sized or buffered here.
+  set slew_pins [llength [slew_violators]]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  utl::info FLW 306 "ECO round $round: $slew_pins pins over their slew limit before repair_design."
 
   # Legalize only what repair changed
   # Unchanged cells are locked around the legalizer, so that only new and
@@ -408,6 +416,7 @@ foreach change $changes {
     $violations router violations"
   incr index
 }
+puts $report "Pins over their slew limit after the last round: [llength [slew_violators]]"
 puts $report "Router violations carried by the routed database: $routed_violations"
 foreach {label census} [list before $census_before after $census_after] {
   puts $report [format "Cells %-6s %6d, LVT %5d, SLVT %5d (%.1f %%), dont_touch %d" $label \
