@@ -168,11 +168,13 @@ means the stage was not reached or the figure was not measured.
      - 12,247 with taps (detailed placement)
      - :doc:`15_close_policy_feed`
    * - 16
-     - release 1.0: clean rebuild of commit ``12caf7d``; in progress
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - first release run: clean rebuild of commit ``12caf7d`` to sign-off;
+       SIGNOFF FAIL on slew (38 pins of one net over 320 ps at SS), and the
+       hand-off SDC's flat read-back missed hold at SS by 3.1 ps
+     - +5.6 (extracted, sign-off)
+     - 0
+     - +2.2 (FF, sign-off)
+     - none
+     - 0 router markers; sign-off ``drc`` and ``routing`` pass
+     - 12,053 (sign-off cell area)
      - :doc:`16_release`
