@@ -32,9 +32,11 @@ core clock skew, 87.0 ps at SS against 80 ps, from the spread inside the
 tool's local trees. The tree stage now balances inside each tap (commit
 `f2baee0`), and run 12, a clean rebuild of that flow
 (`runs/12_tree_balance.rst`), reads the skew at 56.7 ps on its final
-database. Run 12's sign-off and release 1.0's run (run 16) are in progress,
-so run 11's figures stand in the table below except where the run column
-says 12.
+database, and its sign-off says `SIGNOFF PASS nesol_mce` (29 checks). The
+first release run (run 16) failed sign-off on one slew net, which the
+flow now repairs (commit `35488a8`), and the release run, run 17, is in
+progress. Run 11's figures stand in the table below except where the run
+column says 12.
 The all-slot 32-byte stream stays under its
 target (22.1 B/cycle against 25): the close rule sets it (run 14), and a
 close paced by egress, tried in a copy of the RTL, reached 26.2 but is not
@@ -92,19 +94,16 @@ estimate.
 
 ## Release 1.0
 
-The release commit is `12caf7d`, and its release run is run 16
-(`runs/16_release.rst`): a clean checkout of that commit beside the working
-checkout, so that the locked limits lie beside it, an empty build folder,
-and one `make signoff THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record
-RUN=16`. The first attempt, run 12 at `f2baee0`, went from synthesis
-through the ECO stage in 2 h 51 min and then stopped in the final stage on
-a router error that commit `12caf7d` handles. One pass takes about five
-hours, so run 16 goes on from its build folder at that commit, and
-**release 1.0 is not yet signed off**: its `signoff run --record` and
-`signoff run --release` verdicts, views and hand-off are still to come.
-Open against the targets: the all-slot 32-byte stream (22.1 B/cycle
-against 25, `signoff/pending`). The core clock skew passes on run 12 (56.7
-ps), whose flow the release commit carries, and is to be read on run 16.
+The release commit is `35488a8`, and its release run is run 17: a clean
+checkout of that commit beside the working checkout, so that the locked
+limits lie beside it, an empty build folder, and one `make signoff
+THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record RUN=17`. It is in
+progress, so **release 1.0 is not yet signed off**. The first release run,
+run 16 at `12caf7d` (`runs/16_release.rst`), ended in `SIGNOFF FAIL
+nesol_mce` on one net over the slew limit (344 ps against 320 at SS), and
+the flat read-back of its hand-off constraints missed hold at SS by 3.1 ps.
+Both causes are fixed in the release commit. Open against the targets: the
+all-slot 32-byte stream (22.1 B/cycle against 25, `signoff/pending`).
 
 ## Layout of the repository
 
