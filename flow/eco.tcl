@@ -272,10 +272,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([hold_short $figures] || $ro
   # Slew
   # The flavour swaps leave a pin over its limit when its driver is already
   # SLVT. On run 16 one BUFx5 SLVT drove 83 loads at 344 ps at the slow
-  # corner, so such nets are sized or buffered here.
+  # corner, so such drivers are sized up here.
   set slew_pins [llength [slew_violators]]
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-  utl::info FLW 306 "ECO round $round: $slew_pins pins over their slew limit before repair_design."
+  set sized [size_for_slew]
+  utl::info FLW 306 "ECO round $round: $slew_pins pins over their slew limit, $sized drivers sized."
 
   # Legalize only what repair changed
   # Unchanged cells are locked around the legalizer, so that only new and

@@ -149,6 +149,80 @@ proc swap_for_slew {max_passes} {
   return $swaps
 }
 
+# Slew repair by sizing: the driver of each pin still over its limit, when
+# it has no faster flavour left, takes the strongest equivalent cell of its
+# own flavour with at most three times its drive. A new footprint moves the
+# cell and its nets, so this runs inside an ECO round, which legalizes and
+# routes them again. repair_design was tried here first and stopped with
+# RSZ-0074 on a buffer that it had itself inserted during the incremental
+# global route. Returns the number of cells sized.
+proc drive_of {master_name} {
+  if {[regexp {x(\d+)(p(\d+))?f?_ASAP7} $master_name -> whole - fraction]} {
+    return [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
+  }
+  return 0
+}
+
+proc size_for_slew {} {
+  set moves {}
+  foreach pin [slew_violators] {
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach driver [sta::net_driver_pins $net] {
+      if {[$driver is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [flavour_variant $master L] ne "" && [flavour_of $master] eq "R" \
+          || [flavour_of $master] eq "L" && [flavour_variant $master SL] ne ""} {
+        continue
+      }
+      set flavour [flavour_of $master]
+      set drive [drive_of $master]
+      set best ""
+      set best_drive $drive
+      if {![regexp {^(.+)x\d+(p\d+)?f?_ASAP7_75t_} $master -> family]} {
+        continue
+      }
+      set current [lindex [get_lib_cells */$master] 0]
+      foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$flavour] {
+        set name [get_name $cell]
+        if {![sta::equiv_cells $current $cell]} {
+          continue
+        }
+        set cell_drive [drive_of $name]
+        if {[flavour_of $name] ne $flavour || [dont_use_cell $name] || $cell_drive > 3 * $drive} {
+          continue
+        }
+        if {$cell_drive > $best_drive} {
+          set best $name
+          set best_drive $cell_drive
+        }
+      }
+      if {$best ne ""} {
+        dict set moves [$inst getName] $best
+      }
+    }
+  }
+  dict for {name master} $moves {
+    utl::info FLW 314 "Slew: $name sized from [[[[ord::get_db_block] findInst $name] getMaster] getName] to $master."
+    replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+  }
+  return [dict size $moves]
+}
+
+proc dont_use_cell {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Clock sinks on branch nets
 # The tool's local trees can hang a register on a branch buffer that also
 # drives leaf buffers; on run 07 one SRAM input register of bank 1 was
