@@ -270,12 +270,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ([hold_short $figures] || $ro
   set_dont_use $::env(DONT_USE_CELLS)
 
   # Slew
-  # The flavour swaps leave a pin over its limit when its driver is already
-  # SLVT. On run 16 one BUFx5 SLVT drove 83 loads at 344 ps at the slow
-  # corner, so such drivers are sized up here.
+  # The flavour swaps leave a pin over its limit when its wire sets the
+  # slew. On run 16 one net of 83 loads read 344 ps at the slow corner, so
+  # such nets are split here, last before legalization.
   set slew_pins [llength [slew_violators]]
-  set sized [size_for_slew]
-  utl::info FLW 306 "ECO round $round: $slew_pins pins over their slew limit, $sized drivers sized."
+  set split [split_for_slew $::env(ECO_SLEW_BUFFER)]
+  utl::info FLW 306 "ECO round $round: $slew_pins pins over their slew limit, $split buffers inserted."
 
   # Legalize only what repair changed
   # Unchanged cells are locked around the legalizer, so that only new and

@@ -149,69 +149,65 @@ proc swap_for_slew {max_passes} {
   return $swaps
 }
 
-# Slew repair by sizing: the driver of each pin still over its limit, when
-# it has no faster flavour left, takes the strongest equivalent cell of its
-# own flavour with at most three times its drive. A new footprint moves the
-# cell and its nets, so this runs inside an ECO round, which legalizes and
-# routes them again. repair_design was tried here first and stopped with
+# Slew repair by splitting: each net that still has a pin over its slew
+# limit after the flavour swaps gets its loads cut into groups of at most
+# 20 along x, and each group its own buffer at the group's centre. On run
+# 16 the far loads of one 83-load net read 334 ps at the slow corner even
+# with its driver sized from BUFx5 to BUFx12, because the wire, not the
+# driver, set the slew. repair_design was tried here first and stopped with
 # RSZ-0074 on a buffer that it had itself inserted during the incremental
-# global route. Returns the number of cells sized.
-proc drive_of {master_name} {
-  if {[regexp {x(\d+)(p(\d+))?f?_ASAP7} $master_name -> whole - fraction]} {
-    return [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
-  }
-  return 0
-}
-
-proc size_for_slew {} {
-  set moves {}
+# global route, so the buffers are inserted without timing in between and
+# routed by the round. Returns the number of buffers inserted.
+set ::slew_buffers 0
+proc split_for_slew {buffer_cell} {
+  set nets {}
   foreach pin [slew_violators] {
     set net [$pin net]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [sta::is_clock $pin]} {
       continue
     }
-    foreach driver [sta::net_driver_pins $net] {
-      if {[$driver is_top_level_port]} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [$driver instance]]
-      set master [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [flavour_variant $master L] ne "" && [flavour_of $master] eq "R" \
-          || [flavour_of $master] eq "L" && [flavour_variant $master SL] ne ""} {
-        continue
-      }
-      set flavour [flavour_of $master]
-      set drive [drive_of $master]
-      set best ""
-      set best_drive $drive
-      if {![regexp {^(.+)x\d+(p\d+)?f?_ASAP7_75t_} $master -> family]} {
-        continue
-      }
-      set current [lindex [get_lib_cells */$master] 0]
-      foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$flavour] {
-        set name [get_name $cell]
-        if {![sta::equiv_cells $current $cell]} {
-          continue
-        }
-        set cell_drive [drive_of $name]
-        if {[flavour_of $name] ne $flavour || [dont_use_cell $name] || $cell_drive > 3 * $drive} {
-          continue
-        }
-        if {$cell_drive > $best_drive} {
-          set best $name
-          set best_drive $cell_drive
-        }
-      }
-      if {$best ne ""} {
-        dict set moves [$inst getName] $best
+    dict set nets [get_full_name $net] 1
+  }
+  set inserted 0
+  foreach name [dict keys $nets] {
+    set db_net [[ord::get_db_block] findNet $name]
+    if {$db_net eq "NULL" || [$db_net isSpecial]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [$iterm getName]]
       }
     }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 19) / 20}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach load $group {
+        lassign $load x y pin_name
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [get_pins $pin_name]
+      }
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
+      incr ::slew_buffers
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] -load_pins $pins -location $location \
+        -buffer_name eco_slew$::slew_buffers -net_name eco_slew_net$::slew_buffers
+      incr inserted
+    }
+    utl::info FLW 314 "Slew: net $name split into $groups groups of at most $size loads."
   }
-  dict for {name master} $moves {
-    utl::info FLW 314 "Slew: $name sized from [[[[ord::get_db_block] findInst $name] getMaster] getName] to $master."
-    replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
-  }
-  return [dict size $moves]
+  return $inserted
 }
 
 proc dont_use_cell {name} {
