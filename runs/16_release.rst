@@ -126,10 +126,16 @@ the flow knew of it. The ECO stage repaired slew only by moving a driver
 to a faster flavour, and this driver was already SLVT. Run 12 passed with the same
 stage. Why that net stayed under the limit there was not examined.
 
-The ECO round now runs ``repair_design`` with a 5% slew margin after its
-hold repair, and runs again while a pin stays over its limit (commit
-``35488a8``). On run 16's final database that buffered 5 nets and left no
-pin over the limit, on estimated parasitics for the changed nets.
+Three repairs were tried in the ECO round. ``repair_design`` with a 5%
+slew margin (commit ``35488a8``) buffered 5 nets on run 16's final
+database, but inside the round's incremental global route it stopped with
+RSZ-0074 on a buffer that it had itself inserted, on run 16's routed
+database and again in run 17. Sizing the driver up (commit ``44a6e0c``,
+BUFx5 to BUFx12 SLVT) left the far loads at 334 ps after the round's
+route, with 68 ps at the driver, because the wire sets the slew. The round
+now cuts such a net's loads into groups of at most 20 along x, each with a
+BUFx4 at its centre (commit ``2edf8f6``), and runs again while a pin stays
+over its limit.
 
 Hold of the hand-off constraints at SS
 --------------------------------------
@@ -147,4 +153,4 @@ its larger offset at the two corners). On run 16's database it lies 0.1 ps
 from the mean at each corner, and the -max shift drops from 7.6 to 0.09 ps
 (commit ``35488a8``).
 
-The release run is run 17, a clean checkout of that commit.
+The release run is run 17 (``runs/17_release.rst``).
