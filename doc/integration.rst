@@ -7,15 +7,10 @@ notes are for the engineer who places it in the NIC. They give what the chip
 must provide around the block and what it can rely on. The behaviour at the
 ports is defined in :doc:`interface`, and the design itself in :doc:`plan`.
 
-The clock, power and own figures on this page come from run 11
-(``runs/11_tree_rebuild.rst``), which built the block from a clean checkout
-to GDS with leaf clusters of up to 30 registers on BUFx12f local trees. Its
-sign-off (``signoff run --record``) says SIGNOFF PASS (27 checks, among
-them timing, clocks, IR drop, DRC and LVS). Its core clock skew, an own
-figure, is 87.0 ps at SS against the plan's 80 ps and stands in
-``signoff/pending``. Tables that still give run 09 describe what run 11
-did not change (same netlist, floorplan and pins) or were not measured
-again; each table or section states its run once.
+The figures on this page come from run 17 (``runs/17_release.rst``), the
+release run of release 1.0, which built the block from a clean checkout of
+the release commit to GDS and hand-off views. Its sign-off (``signoff run
+--record``) says @@SO_LINE. Each table or section states its run once.
 
 Hand-off views
 --------------
@@ -25,7 +20,7 @@ Hand-off views
 then reads them back with the tools that will consume them (see
 `Read-back of the views`_).
 
-.. list-table:: Hand-off files (run 09)
+.. list-table:: Hand-off files (run 17)
    :header-rows: 1
    :widths: 36 64
 
@@ -52,7 +47,7 @@ then reads them back with the tools that will consume them (see
      - The rule script ``flow/rules.tcl``, which defines the reserved tracks
    * - ``MANIFEST``
      - Every file above with its size and SHA-256, the commit and the run
-       (run 09: commit ``8e41f24``, clean checkout)
+       (run 17: commit ``2edf8f6``, clean checkout)
    * - ``build/nesol_mce/scan/chains.txt``
      - Scan chain order, written at placement. ``make views`` does not copy
        it into the hand-off folder.
@@ -65,15 +60,15 @@ origin is the south-west corner of the outline, and the core is inset
 2.16 um on every side. The twelve SRAMs form one block of 136.32 x 86.16 um
 in the north-east corner, from (98.688, 73.680) to (235.008, 159.840),
 flush with the north and east core edges. That corner draws most of the
-block's current (36.3 of 73.6 mW at full load in run 09), and the worst
+block's current (@@MACRO_MW of @@POWER_MW mW at full load in run 17), and the worst
 VSS drop lies in it.
 
 Signal pins are on M4 on the west and east edges and on M5 on the north
 and south edges. Each pin is 0.024 um wide and reaches 0.096 um into the
 outline. The table gives the pin centres along each edge, in um from the
-origin, as the abstract of run 09 has them.
+origin, as the abstract of run 17 has them.
 
-.. list-table:: Pin groups by edge (run 09 abstract)
+.. list-table:: Pin groups by edge (run 17 abstract)
    :header-rows: 1
    :widths: 30 10 10 10 40
 
@@ -158,7 +153,7 @@ origin, as the abstract of run 09 has them.
      - M9
      - see `Supplies`_
 
-The abstract of run 09 obstructs M1 to M5 and M8 over the whole outline.
+The abstract of run 17 obstructs M1 to M5 and M8 over the whole outline.
 Chip signals cross the block only on the reserved M6 and M7 tracks (see
 `Routing over the block`_). M9 carries no obstruction and is left to the
 chip's supply grid (see `Supplies`_).
@@ -184,7 +179,7 @@ written by ``scripts/power_sources.tcl`` (``make power-sources``). A chip
 whose bumps over the block lie elsewhere or farther apart must compute the
 block's drop again with its own feed points.
 
-.. list-table:: Static IR drop (run 11, sign-off ``ir``)
+.. list-table:: Static IR drop (run 17, sign-off ``ir``)
    :header-rows: 1
    :widths: 16 22 22 40
 
@@ -228,7 +223,7 @@ models state the insertion delay as ``min_clock_tree_path`` and
 not depend on the slew the chip delivers. The mean arrival at the registers
 is the sign-off's own figure, and the port budgets count from it.
 
-.. list-table:: Insertion delay, rising edge (run 11), ps
+.. list-table:: Insertion delay, rising edge (run 17), ps
    :header-rows: 1
    :widths: 16 16 20 20 28
 
@@ -274,7 +269,7 @@ two trees to each other. The spread between a model's minimum and maximum
 is not the block's skew. The skew below is measured over the register and
 SRAM clock pins alone.
 
-.. list-table:: Clock skew (run 11, extracted)
+.. list-table:: Clock skew (run 17, extracted)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -282,13 +277,13 @@ SRAM clock pins alone.
      - Skew
      - Source
    * - ``clk``, 12,367 register and SRAM clock pins, SS
-     - 87.0 ps (the plan's limit is 80 ps; pending)
+     - 59.6 ps (the plan's limit is 80 ps)
      - ``make check-skew``
    * - ``clk``, same pins, FF
-     - 60.2 ps
+     - 45.7 ps
      - ``make check-skew``
    * - ``cfg_clk`` mean against ``clk`` mean, SS and FF
-     - +8.7 ps and -13.8 ps
+     - -19.1 ps and -28.1 ps
      - ``make check-skew``
    * - ``clk``, largest offset of a port register from the mean, SS
      - 22.3 ps
@@ -310,7 +305,7 @@ block's current and never the chip's clock timing. An idle ingress port
 keeps ``tready`` low until its branch runs and raises it within two cycles
 after ``tvalid`` rises, so no beat is lost.
 
-.. list-table:: Power at the typical corner (run 11, ``make check-idle-power``)
+.. list-table:: Power at the typical corner (run 17, ``make check-idle-power``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -381,13 +376,17 @@ including its own clock-to-output delay and wire. The block then has the
 remaining 600 ps less 30 ps of uncertainty.
 
 In the hand-off constraints each budget names one register of its clock
-with ``-reference_pin``, the one nearest the mean arrival at FF, where hold
-binds. OpenSTA keeps one reference pin for both sides of a port's delay, so
-the ``-max`` values are shifted by that register's distance at SS from the
-register nearest the mean at SS, where setup binds. In run 09 the
-registers are ``gen_ingress[1].u_ingress.data_q[0][106]`` for ``clk``, with
-a shift of -7.2 ps (400 ps reads 392.8 ps on an input and 457.2 ps on an
-output), and ``u_csr.rdata_q[28]`` for ``cfg_clk``, with +0.2 ps.
+with ``-reference_pin``. OpenSTA keeps one reference pin for both sides of
+a port's delay, and sign-off picks the register nearest the mean arrival
+at each corner, so the constraints take the register nearest both means
+(the one whose larger offset at SS and FF is smallest). The ``-max``
+values are shifted by that register's distance at SS from the register
+nearest the mean at SS. In run 17 the registers are
+``u_egress.carry_q[73]`` for ``clk``, with a shift of -0.14 ps (400 ps
+reads 399.86 ps on an input and 450.14 ps on an output), and
+``u_csr.write_data_q[21]`` for ``cfg_clk``, with +0.58 ps. A reference taken near the fast corner's mean alone was
+7.6 ps early at SS in run 16, and the flat read-back then found a hold
+miss at SS (-3.1 ps on ``scan_in[7]``) that sign-off did not have.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -464,9 +463,9 @@ a record or a packet, so the chip must follow these rules around ``rst_n``:
 
 Every ``in<i>_tready`` and ``out_tvalid`` stays low through the reset. The
 ports accept traffic within 4 cycles after ``rst_n`` is sampled high, and
-the bench's reset run saw the first beat accepted after 3 (run 09). The
+the bench's reset run saw the first beat accepted after @@RESET_FIRST (run 17). The
 four-state reset check (``make check-reset``) found no unknown control
-output after either reset at these lengths (run 09).
+output after either reset at these lengths (run 17).
 
 Scan
 ----
@@ -479,7 +478,7 @@ clocks. The scan flip-flops
 shift through their inverting output, so a chain of odd length inverts its
 data.
 
-.. list-table:: Scan chains (run 09, ``build/nesol_mce/scan/chains.txt``)
+.. list-table:: Scan chains (run 17, ``build/nesol_mce/scan/chains.txt``)
    :header-rows: 1
    :widths: 40 14 16 30
 
@@ -507,7 +506,7 @@ length, inversion and ports, followed by one line per flop in shift order
 from ``scan_in`` (position, instance, the polarity of its data against
 ``scan_in``, and its location in um). The scan flush (``make check-scan``)
 shifted every chain of the final netlist through 3,320 cycles and found the
-lengths and inversions of this file (run 09). No test patterns are part of
+lengths and inversions of this file (run 17). No test patterns are part of
 the hand-off.
 
 Routing over the block
@@ -535,7 +534,7 @@ pitch. The reserved tracks are those at 0.016 + 0.256k um from the origin,
 the chip's own M6 and M7 tracks at the same offset and pitch, a block origin
 on a multiple of 0.064 um puts them on the chip's tracks. The reserved
 track check (``make check-reserved``) found no block shape on any of the
-1,560 tracks, of 112,776 M6 and M7 shapes (run 09).
+1,560 tracks, of 113,082 M6 and M7 shapes (run 17).
 
 In the abstract, M6 and M7 are obstructed by bands between the reserved
 tracks. Each band ends one spacing from the edge of a wire on a reserved
@@ -544,9 +543,9 @@ The chip's router therefore spaces a wire from a band as from a single
 wire, because the wide-wire spacing of a wide band would close the track
 again. The abstract check in ``flow/views.tcl`` reads the abstract back
 and fails when a band comes within one spacing of a reserved track or a
-block shape lies outside the bands. On run 09 it found 633 bands on M6 and
+block shape lies outside the bands. On run 17 it found 633 bands on M6 and
 927 on M7, none of them within one spacing of a reserved track, and all of
-the block's 79,711 M6 and 33,065 M7 shapes under a band.
+the block's 79,752 M6 and 33,330 M7 shapes under a band.
 
 Note that OpenROAD's global router, as installed, merges all of an
 instance's obstructions on one layer into one box. Through this abstract it
@@ -578,7 +577,7 @@ kit alone:
   cell, outline, pin labels and cell counts with the abstract and the
   netlist.
 
-.. list-table:: Read-back of the run 09 views (``build/nesol_mce/reports/readback_*.rpt``)
+.. list-table:: Read-back of the run 17 views (``build/nesol_mce/reports/readback_*.rpt``)
    :header-rows: 1
    :widths: 24 14 62
 
@@ -621,9 +620,9 @@ Trunk-layer and idle-power figures
 ----------------------------------
 
 The hand-off includes two figures that the sign-off does not measure. Both
-come from the project's own scripts on the final database of run 11.
+come from the project's own scripts on the final database of run 17.
 
-.. list-table:: Own figures (run 11)
+.. list-table:: Own figures (run 17)
    :header-rows: 1
    :widths: 22 12 28 20 18
 
@@ -643,13 +642,14 @@ come from the project's own scripts on the final database of run 11.
      - ``scripts/idle_power.py``
      - ``make check-idle-power``
 
-Of the trunk wire, 3,277.4 um lie on M6 and 2,648.4 um on M7. The rest
-(292.2 um, from M2 to M5) is the drop from the trunk nets to the pins of
-the leaf buffers and gates below them. Run 11 builds the local trees with
-leaf clusters of up to 30 registers within 25 um, on BUFx12f throughout,
-which keeps the clock-pin slew at TT under its limit; run 09's clusters of
-40 read 95.8% of 5,377.3 um and broke that limit, and run 08's clusters of
-20 read 94.7% of 7,150.4 um, which missed the target. The idle figure compares the bench's idle
+Of the trunk wire, 3,251.2 um lie on M6 and 2,541.8 um on M7. The rest
+(275.9 um, from M2 to M5) is the drop from the trunk nets to the pins
+of the leaf buffers and gates below them. The local trees have leaf
+clusters of up to 30 registers within 25 um, their buffers sized toward
+each tap's median arrival, which keeps the clock-pin slew at TT under its
+limit. Clusters of 40 (run 09) read 95.8% of 5,377.3 um and broke that
+limit, and clusters of 20 (run 08) read 94.7% of 7,150.4 um, which missed
+the target. The idle figure compares the bench's idle
 run, after the last packet has drained (4,138.8 to 6,138.8 ns), with its
 workload run (1,513.8 to 6,513.8 ns). Both are simulated on the final
 netlist and powered at the typical corner on the extracted parasitics with

@@ -34,7 +34,7 @@ tool's local trees. The tree stage now balances inside each tap (commit
 (`runs/12_tree_balance.rst`), reads the skew at 56.7 ps on its final
 database, and its sign-off says `SIGNOFF PASS nesol_mce` (29 checks). The
 first release run (run 16) failed sign-off on one slew net, which the
-flow now repairs (commit `35488a8`), and the release run, run 17, is in
+flow now repairs (commit `2edf8f6`), and the release run, run 17, is in
 progress. Run 11's figures stand in the table below except where the run
 column says 12.
 The all-slot 32-byte stream stays under its
@@ -94,16 +94,19 @@ estimate.
 
 ## Release 1.0
 
-The release commit is `35488a8`, and its release run is run 17: a clean
-checkout of that commit beside the working checkout, so that the locked
-limits lie beside it, an empty build folder, and one `make signoff
-THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record RUN=17`. It is in
-progress, so **release 1.0 is not yet signed off**. The first release run,
-run 16 at `12caf7d` (`runs/16_release.rst`), ended in `SIGNOFF FAIL
-nesol_mce` on one net over the slew limit (344 ps against 320 at SS), and
-the flat read-back of its hand-off constraints missed hold at SS by 3.1 ps.
-Both causes are fixed in the release commit. Open against the targets: the
-all-slot 32-byte stream (22.1 B/cycle against 25, `signoff/pending`).
+The release commit is `2edf8f6`, and its release run is run 17
+(`runs/17_release.rst`), on a clean checkout beside the working checkout,
+so that the locked limits lie beside it, with an empty build folder and
+`make signoff THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record RUN=17`.
+Its stages up to detailed routing ran at `35488a8`, whose inputs to them
+are those of `2edf8f6`, and the ECO stage and every later one at `2edf8f6`.
+Its sign-off is in progress, so **release 1.0 is not yet signed off**. The
+first release run, run 16 at `12caf7d` (`runs/16_release.rst`), ended in
+`SIGNOFF FAIL nesol_mce` on one net over the slew limit (344 ps against
+320 at SS), and the flat read-back of its hand-off constraints missed hold
+at SS by 3.1 ps. Both causes are fixed in the release commit. Open against
+the targets: the all-slot 32-byte stream (22.1 B/cycle against 25,
+`signoff/pending`).
 
 ## Layout of the repository
 
