@@ -105,7 +105,7 @@ runs in ``runs/``.
        and 09)
      - passes: early run 1.81% (run 02); sign-off ``ir`` 1.12% (VSS) and
        0.79% (VDD) at 75.1 mW (run 07); 1.12% on the worst rail at 73.6 mW
-       (run 09)
+       (run 09); 1.12%% on the worst rail at 75.1 mW (run 17)
    * - R10
      - Gate delay on gated branches only, and SRAMs clocked 150 ps early by a
        macro tree, break 80 ps of skew.
@@ -113,7 +113,7 @@ runs in ``runs/``.
      - One gate of the same cell on every branch; SRAM clock pins hung on the
        register tree after the tree is built.
      - Skew script after an early tree and after routing, both corners
-       (runs 04, 05, 07, 08, 09, 11 and 12)
+       (runs 04, 05, 07, 08, 09, 11, 12 and 17)
      - passes: 64.0 ps at SS after the tree (placement estimate, run 04);
        57.7 ps extracted after routing (run 05); 89.4 ps at SS (run 07),
        where one register hung on a branch buffer of the bank 1 tree was
@@ -125,7 +125,8 @@ runs in ``runs/``.
        pending; the tree stage now balances inside each tap (leaf and branch
        buffers sized to the tap's median, few-sink leaves merged) and
        estimates clock wires on M6 and M7: passes at 56.7 ps at SS and
-       42.8 ps at FF on run 12's final database
+       42.8 ps at FF on run 12's final database, and at 59.6 ps at SS and
+       45.7 ps at FF on the release run's (run 17)
    * - R11
      - Tap-gate outputs and local buffer levels routed low put only about 20%
        of trunk wire on M6 and M7.
@@ -133,8 +134,9 @@ runs in ``runs/``.
      - Tap gates drive the last buffers; every clock net that drives only
        buffers or gates is routed on M6 and M7, found by query.
      - Trunk-layer script after the tree and after routing (runs 05, 07,
-       08, 09 and 11)
-     - passes: 95.3% of 6,218 um on 158 trunk nets (run 11), with leaf
+       08, 09, 11, 12 and 17)
+     - passes: 95.5% of 6,069.0 um on 147 trunk nets (run 17);
+       95.3% of 6,218 um on 158 trunk nets (run 11), with leaf
        clusters of 30 within 25 um; 95.8% of 5,377 um (run 09), with leaf
        clusters of 40 and 325 leaf buffers on the trunk nets; earlier 91.9%
        (run 05), 94.6%
@@ -147,32 +149,35 @@ runs in ``runs/``.
      - The fit result is registered; the granted source is masked until it
        returns.
      - Placed timing at the slow corner; sign-off ``slack`` (runs 04, 05,
-       07, 08 and 09)
+       07, 08, 09 and 17)
      - passes: -0.4 ps at placement with ideal clocks; -6.5 ps after the
        tree (run 04); extracted -54.1 ps (run 05) and -41.9 ps (run 07), the
        worst paths in the fit loop; +7.4 ps at sign-off after the ECO
-       stage's threshold swaps (run 08); +5.6 ps at sign-off (run 09)
+       stage's threshold swaps (run 08); +5.6 ps at sign-off (run 09);
+       +6.2 ps at sign-off (run 17)
    * - R13
      - With ``SE`` held at 1 the timer passes no edge through the gates, so
        shift paths behind gates get no hold repair.
      - minor
      - The flow repairs with ``scan_en`` free.
-     - Sign-off timing in ``shift`` (runs 05, 07, 08 and 09)
+     - Sign-off timing in ``shift`` (runs 05, 07, 08, 09 and 17)
      - passes: hold in ``shift`` missed by 3.6 ps at SS (run 05) and 9.2 ps
        at SS (run 07, ``scan_in[7]``), every such path from an input port;
        +10.4 ps at SS and +0.8 ps at FF after the ECO stage's hold rounds
-       (run 08); +9.2 ps at SS and +1.5 ps at FF (run 09)
+       (run 08); +9.2 ps at SS and +1.5 ps at FF (run 09); +4.6 ps at SS and
+       +2.4 ps at FF (run 17)
    * - R14
      - An outside divider puts the ``cfg_clk`` edge after the ``clk`` edge
        and eats hold between the clocks.
      - minor
      - 25 ps between the edges, added as uncertainty between the clocks and
        stated in the integration notes.
-     - Sign-off timing in ``func`` at the fast corner (runs 05, 07, 08 and
-       09)
+     - Sign-off timing in ``func`` at the fast corner (runs 05, 07, 08, 09
+       and 17)
      - passes: hold at FF missed by 11.2 ps (run 05) and 4.2 ps (run 07, 52
        endpoints), every such path from an input port, none between the
-       clocks; +0.8 ps at FF (run 08); +1.5 ps at FF (run 09)
+       clocks; +0.8 ps at FF (run 08); +1.5 ps at FF (run 09); +2.4 ps at
+       FF (run 17)
    * - R15
      - Four ingress ports of 269 pins at two M5 tracks a pin need at least
        104 um of the south edge.
@@ -316,7 +321,8 @@ runs in ``runs/``.
        corner's register's distance at SS (OpenSTA keeps one reference pin
        a port). Sign-off, with one corner, gets the same constraints as
        before. The ECO stage's extra 12 ps hold pass on port paths was
-       removed.
+       removed. Since run 17 the reference is the register nearest both
+       corners' means (row B14).
      - Sign-off ``slack`` after a rebuild without the extra pass (runs 09
        and 11)
      - passes: hold +1.5 ps at FF and +9.2 ps at SS, the flow's final
@@ -392,9 +398,10 @@ runs in ``runs/``.
        with the leaf wires estimated on M2 and M3 (45.1 ps worst, against
        64.1 ps for run 09's tree), and on the routed database before the
        ECO stage (55.5 ps on the one mixed branch net, 43.4 ps on the rest).
-     - Sign-off ``clocks`` (runs 09 and 11)
+     - Sign-off ``clocks`` (runs 09, 11, 12 and 17)
      - fails at 89.5 ps (run 09); passes at 46.6 ps, 0 of 12,479
-       pins over (run 11)
+       pins over (run 11); 56.9 ps with the local trees balanced inside
+       each tap (run 17)
    * - B12
      - The ECO stage's hold repair judges the nets it changes by a
        global-route estimate. In run 11 it called an SRAM data pin
@@ -408,3 +415,27 @@ runs in ``runs/``.
      - Sign-off ``slack`` (run 11)
      - passes: the touch-up buffered that one endpoint;
        hold +2.5 ps at FF and +11.0 ps at SS (run 11)
+   * - B13
+     - The ECO stage repairs slew only by moving a driver to a faster
+       flavour. In run 16 one placement buffer, already SLVT, drove 83
+       loads over 30 um, and 38 of them read up to 344 ps at SS against
+       320 ps, so sign-off ``electrical`` failed. A driver sized to BUFx12
+       still left 334 ps after the route, because the wire sets the slew.
+     - serious
+     - Each ECO round cuts every net still over its limit into groups of at
+       most 20 loads along x, each with a BUFx4 at its centre, and runs
+       again while a pin stays over; ``eco.rpt`` gives the count left.
+     - Sign-off ``electrical`` (runs 16 and 17)
+     - fails with 38 pins over (run 16); passes, 0 pins over, the split cutting 83 loads into 5 groups (run 17)
+   * - B14
+     - The hand-off SDC takes one reference register for both corners. The
+       register nearest the mean at FF was 7.6 ps early at SS, so the flat
+       read-back of the views found hold at SS missed by 3.1 ps on
+       ``scan_in[7]``, where sign-off, with its own register at each
+       corner, read +4.6 ps.
+     - minor
+     - The constraints take the register nearest both corners' means, and
+       shift the ``-max`` budgets by its distance at SS from the slow
+       corner's own register.
+     - Flat read-back of the views, ``make handoff`` (runs 16 and 17)
+     - fails at -3.1 ps (run 16); passes, worst hold +5.5 ps at SS and +2.4 ps at FF (run 17)

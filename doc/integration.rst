@@ -10,7 +10,9 @@ ports is defined in :doc:`interface`, and the design itself in :doc:`plan`.
 The figures on this page come from run 17 (``runs/17_release.rst``), the
 release run of release 1.0, which built the block from a clean checkout of
 the release commit to GDS and hand-off views. Its sign-off (``signoff run
---record``) says @@SO_LINE. Each table or section states its run once.
+--record``) says ``SIGNOFF PASS nesol_mce`` (28 checks, among them timing, clocks,
+electrical, IR drop, DRC and LVS), and ``signoff run --release`` on the same
+build says ``SIGNOFF PASS nesol_mce`` (29 checks). Each table or section states its run once.
 
 Hand-off views
 --------------
@@ -60,7 +62,7 @@ origin is the south-west corner of the outline, and the core is inset
 2.16 um on every side. The twelve SRAMs form one block of 136.32 x 86.16 um
 in the north-east corner, from (98.688, 73.680) to (235.008, 159.840),
 flush with the north and east core edges. That corner draws most of the
-block's current (@@MACRO_MW of @@POWER_MW mW at full load in run 17), and the worst
+block's current (36.3 of 75.1 mW at full load in run 17), and the worst
 VSS drop lies in it.
 
 Signal pins are on M4 on the west and east edges and on M5 on the north
@@ -188,15 +190,15 @@ block's drop again with its own feed points.
      - Left for the chip
      - Worst point
    * - VDD
-     - 0.87% (6.12 mV)
-     - 1.63% (11.38 mV)
+     - 0.78% (5.45 mV)
+     - 1.72% (12.05 mV)
      - clock buffer below the bank 0 gate, at (125.712, 128.250)
    * - VSS
-     - 1.13% (7.88 mV)
-     - 1.37% (9.62 mV)
+     - 1.12% (7.85 mV)
+     - 1.38% (9.65 mV)
      - SRAM of bank 2, lane 2, at (226.648, 138.624)
 
-The drop was computed at 75.6 mW, the sign-off's power over the workload
+The drop was computed at 75.1 mW, the sign-off's power over the workload
 run at the typical corner (TT, 0.70 V), with each SRAM taken as 3 mW
 (36.3 mW for the twelve). The limit is 2.5% per rail for the whole path from
 bump to cell. The drops of the two levels add, so whatever the chip loses
@@ -234,34 +236,34 @@ is the sign-off's own figure, and the port budgets count from it.
      - Mean at the registers
    * - ``clk``
      - SS
-     - 340.6
-     - 438.9
-     - 417.4
+     - 359.8
+     - 432.3
+     - 409.2
    * - ``clk``
      - TT
-     - 249.5
-     - 320.1
-     - 302.2
+     - 262.8
+     - 322.5
+     - 296.9
    * - ``clk``
      - FF
-     - 197.0
-     - 262.1
-     - 236.1
+     - 206.3
+     - 257.7
+     - 232.0
    * - ``cfg_clk``
      - SS
-     - 399.3
-     - 427.9
-     - 425.9
+     - 367.9
+     - 394.4
+     - 392.6
    * - ``cfg_clk``
      - TT
-     - 280.4
-     - 298.7
-     - 297.5
+     - 258.0
+     - 275.4
+     - 274.2
    * - ``cfg_clk``
      - FF
-     - 211.4
-     - 224.9
-     - 223.7
+     - 194.5
+     - 207.3
+     - 206.4
 
 The chip should balance the two clock pins to each other within the 25 ps,
 not to the two insertion delays, because the block has already balanced its
@@ -286,10 +288,10 @@ SRAM clock pins alone.
      - -19.1 ps and -28.1 ps
      - ``make check-skew``
    * - ``clk``, largest offset of a port register from the mean, SS
-     - 22.3 ps
+     - 21.1 ps
      - sign-off ``clocks``
    * - Core clock skew, sign-off's own figure
-     - 78.9 ps
+     - 54.1 ps
      - sign-off ``clocks``
 
 Clock gating in idle
@@ -313,11 +315,11 @@ after ``tvalid`` rises, so no beat is lost.
      - Workload
      - Idle
    * - Clock network
-     - 8.76 mW
-     - 0.74 mW
+     - 8.44 mW
+     - 0.67 mW
    * - Standard cells in all
-     - 39.35 mW
-     - 4.37 mW
+     - 38.80 mW
+     - 4.31 mW
 
 The step from idle to full load follows within a few cycles of the first
 ``tvalid``. Its effect on the chip's dynamic drop has not been analysed.
@@ -463,7 +465,7 @@ a record or a packet, so the chip must follow these rules around ``rst_n``:
 
 Every ``in<i>_tready`` and ``out_tvalid`` stays low through the reset. The
 ports accept traffic within 4 cycles after ``rst_n`` is sampled high, and
-the bench's reset run saw the first beat accepted after @@RESET_FIRST (run 17). The
+the bench's reset run saw the first beat accepted after 3 (run 17). The
 four-state reset check (``make check-reset``) found no unknown control
 output after either reset at these lengths (run 17).
 
@@ -586,23 +588,23 @@ kit alone:
      - Figures
    * - Flat timing, ``func``, SS, TT and FF
      - pass
-     - 86,043 instances, every driver annotated, no SDC warning, no
-       ``check_setup`` finding. Worst setup +5.6 ps (SS), worst hold
-       +1.5 ps (FF).
+     - 85,929 instances, every driver annotated, no SDC warning, no
+       ``check_setup`` finding. Worst setup +6.2 ps (SS), worst hold
+       +2.4 ps (FF) and +5.5 ps (SS).
    * - Flat timing, ``shift``, SS, TT and FF
      - pass
-     - Worst setup +5,415.9 ps (SS), worst hold +1.5 ps (FF)
+     - Worst setup +5,427.9 ps (SS), worst hold +2.4 ps (FF)
    * - Abstract and model in a top, SS, TT and FF
      - pass
      - 2,578 signal pins on their edges and layers, supply pins on M9 alone.
        633 M6 and 927 M7 reserved tracks of the top are free over the block,
        and no other track. 2,580 top nets routed with no violation. Input
-       setup and hold within 4.1 ps of the flat slack, output setup 3.1 to
+       setup and hold within 4.2 ps of the flat slack, output setup 3.1 to
        7.8 ps above it.
    * - GDS in KLayout
      - pass
      - One top cell, outline 237.168 x 162.000 um as in the abstract, all
-       2,580 pin labels, 204 masters with the same count as in the netlist.
+       2,580 pin labels, 209 masters with the same count as in the netlist.
        The SRAM cell ``fakeram_256x64`` is empty.
 
 The models take an ideal slew on their inputs, so their clock-to-output
@@ -611,8 +613,8 @@ the clock pins, by up to 7.8 ps at SS. The tables are indexed by the
 output load alone, so the chip's clock slew does not change them, and
 output setup timed by a model is optimistic by that much. Output hold is
 reported but not judged, because a model has only one clock-to-output
-table. Its output hold slack was 10.6 to 100.8 ps above the flat figure
-(``in<i>_tready`` at SS), so hold across the boundary must be checked
+table. Its output hold slack was 8.2 to 113.9 ps above the flat figure
+(the largest on ``in<i>_tready`` at SS), so hold across the boundary must be checked
 flat. The kit has no layout of the SRAM, so the chip's layout must take
 ``fakeram_256x64`` from the same place as the block did.
 
@@ -633,12 +635,12 @@ come from the project's own scripts on the final database of run 17.
      - Make target
    * - Clock trunk wire on M6 and M7
      - at least 95%
-     - 95.3% of 6,218.1 um on 158 trunk nets, routed wires
+     - 95.5% of 6,069.0 um on 147 trunk nets, routed wires
      - ``scripts/trunk_layers.tcl``
      - ``make check-trunk``
    * - Idle standard-cell power
      - at most 15% of full load
-     - 11.1% (4.374 of 39.352 mW)
+     - 11.1% (4.312 of 38.799 mW)
      - ``scripts/idle_power.py``
      - ``make check-idle-power``
 

@@ -178,3 +178,15 @@ means the stage was not reached or the figure was not measured.
      - 0 router markers; sign-off ``drc`` and ``routing`` pass
      - 12,053 (sign-off cell area)
      - :doc:`16_release`
+   * - 17
+     - release run of 1.0: clean rebuild at ``35488a8`` through detailed
+       routing, ECO stage onward at ``2edf8f6``; SIGNOFF PASS (28 checks)
+       and ``--release`` SIGNOFF PASS (29 checks); every own check passes
+     - +6.2 (extracted, sign-off)
+     - 0
+     - +2.4 (FF, sign-off)
+     - none
+     - 0 router markers after the final stage's route; sign-off ``drc``
+       and ``routing`` pass
+     - 12,054 (sign-off cell area)
+     - :doc:`17_release`

@@ -24,15 +24,15 @@ nesol_mce,bench_thrmtu40_in_bytes_per_cycle,31.54
 nesol_mce,bench_thrmtu40_out_bytes_per_cycle,31.26
 nesol_mce,bench_workload_end_ns,6513.8
 nesol_mce,bench_workload_start_ns,1513.8
-nesol_mce,cell_area_um2,12203.4
+nesol_mce,cell_area_um2,12054.3
 nesol_mce,core_area_um2,36715.5
 nesol_mce,die_area_um2,38421.2
 nesol_mce,excepted_endpoints,0
 nesol_mce,exceptions,2
-nesol_mce,hold_slack_ns,0.002536
+nesol_mce,hold_slack_ns,0.002426
 nesol_mce,period_ns,1
-nesol_mce,power_mw,75.6215
-nesol_mce,setup_slack_ns,0.004805
+nesol_mce,power_mw,75.0731
+nesol_mce,setup_slack_ns,0.006187
 nesol_mce,synth_cells,76136
 nesol_mce,timed_endpoints,52424
-nesol_mce,wire_length_um,809858
+nesol_mce,wire_length_um,806717

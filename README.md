@@ -11,37 +11,27 @@ timeout and counters. It is one flat ASAP7 block with twelve
 
 ![nesol_mce routed: SRAM block in the north-east, clock trunk in amber, ingress pins west and south, egress east](doc/images/nesol_mce.png)
 
-The picture is the routed final GDS of run 11, drawn by `make picture`
-(`scripts/layout_picture.py`, KLayout). Logic cells are dark blue, flip-flops
-light blue, clock-tree cells orange, the twelve SRAMs green with their pin
-edge light, M6 and M7 signal wires violet and pink, the clock trunk amber on
-every layer and the block pins red. Filler and tap cells are left out, so
-free rows stay dark: the pocket in the south-east is whitespace that the
-placer left where no pins pull logic. The reserved M6 and M7 tracks come
-every 0.256 um and can't be seen at this scale; the white frame marks the
-window of [a larger picture](doc/images/nesol_mce_corner.png) of the south
-end of the second bank channel, where they are drawn dotted under the wires.
+The picture is the routed final GDS of run 17, the release run, drawn by
+`make picture` (`scripts/layout_picture.py`, KLayout). Logic cells are dark
+blue, flip-flops light blue, clock-tree cells orange, the twelve SRAMs
+green with their pin edge light, M6 and M7 signal wires violet and pink,
+the clock trunk amber on every layer and the block pins red. Filler and
+tap cells are left out, so free rows stay dark: the pocket in the
+south-east is whitespace that the placer left where no pins pull logic.
+The reserved M6 and M7 tracks come every 0.256 um and can't be seen at
+this scale; the white frame marks the window of [a larger
+picture](doc/images/nesol_mce_corner.png) of the south end of the second
+bank channel, where they are drawn dotted under the wires.
 
-Sign-off: **`SIGNOFF PASS nesol_mce`** (27 checks pass) on run 11, a
-clean rebuild from an empty build folder, synthesis to GDS with the ECO
-stage (`make signoff` at commit `05acfee`, `runs/11_tree_rebuild.rst`).
-Setup is +4.8 ps at SS and hold +2.5 ps at FF; the clock-pin slew at TT is
-46.6 ps at worst against 60 ps, IR drop 1.13% on the worst rail, and DRC,
-LVS and routing pass. Of the own scripts all pass on run 11 but one: the
-core clock skew, 87.0 ps at SS against 80 ps, from the spread inside the
-tool's local trees. The tree stage now balances inside each tap (commit
-`f2baee0`), and run 12, a clean rebuild of that flow
-(`runs/12_tree_balance.rst`), reads the skew at 56.7 ps on its final
-database, and its sign-off says `SIGNOFF PASS nesol_mce` (29 checks). The
-first release run (run 16) failed sign-off on one slew net, which the
-flow now repairs (commit `2edf8f6`), and the release run, run 17, is in
-progress. Run 11's figures stand in the table below except where the run
-column says 12.
-The all-slot 32-byte stream stays under its
-target (22.1 B/cycle against 25): the close rule sets it (run 14), and a
-close paced by egress, tried in a copy of the RTL, reached 26.2 but is not
-adopted (run 15). Every own check has been seen to fail on a planted
-defect (run 13, `make check-faults`). `runs/` records what was run.
+Sign-off of release 1.0 (run 17, commit `2edf8f6`, `runs/17_release.rst`):
+
+    SIGNOFF PASS nesol_mce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +6.2 ps at SS, hold +2.4 ps at FF and +4.6 ps at SS; the clock-pin slew at TT is 56.9 ps at worst against 60 ps; no pin is over the slew limit; IR drop is 1.12% on the worst rail; and DRC, LVS and routing pass. Every own script passes on run 17: core clock skew 59.6 ps at SS, trunk wire on M6 and M7 95.5%, idle power 11.1%, reserved tracks empty, SLVT 1.3%, the scan flush, the four-state reset and the read-back of every hand-off view. The all-slot 32-byte stream stays under its target (22.1
+B/cycle against 25): the close rule sets it (run 14), and a close paced by
+egress, tried in a copy of the RTL, reached 26.2 but is not adopted (run
+15). Every own check has been seen to fail on a planted defect (run 13,
+`make check-faults`). `runs/` records what was run.
 
 RTL freeze: the RTL of commit `d875c27` was frozen, with bench, coverage and
 mutants passing on it, and the core outline for 52% of its netlist fixed
@@ -56,8 +46,8 @@ mutants pass on it (`signoff run --only lock,design,bench,coverage,mutants`).
 
 ## Targets
 
-Measured on run 11 (clean rebuild at commit `05acfee`, RTL of commit
-`0ef37b9`) unless the run column says otherwise.
+Measured on run 17, the release run (commit `2edf8f6`, RTL of commit
+`0ef37b9`), unless the run column says otherwise.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -66,22 +56,22 @@ Measured on run 11 (clean rebuild at commit `05acfee`, RTL of commit
 | Close-to-egress latency | at most 16 cycles | 11 (workload), 14 worst over all runs | bench |
 | 40 / 48 / 72-byte streams, out | at least 25 B/cycle | 30.67 / 31.45 / 31.20 | bench `single` |
 | 32-byte records, all sources, all 32 slots | at least 25 B/cycle | 22.08 in, 22.39 out (misses; the close rule sets it, run 14) | bench `demand`, window `allslots32` |
-| Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 76,136 at synthesis, 87,797 final | run 11 |
-| Core clock | 1.0 GHz at SS | setup +4.8 ps (SS); hold +11.0 ps (SS), +2.5 ps (FF); extracted, sign-off | run 11 |
-| Slew and capacitance | 320 ps, Liberty | 0 pins over, sign-off `electrical` | run 11 |
-| Clock slew at register pins | 60 ps at TT | 46.6 ps, 0 of 12,479 pins over, sign-off `clocks` | run 11 |
-| Utilization at the floorplan | 52% | 52.47% | run 07, `make check-floorplan` |
-| Static IR drop per rail | 2.5% | 1.13% worst rail at 75.6 mW, sign-off `ir` | run 11 |
+| Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 76,136 at synthesis, 85,917 final | sign-off `size` |
+| Core clock | 1.0 GHz at SS | setup +6.2 ps (SS); hold +4.6 ps (SS), +2.4 ps (FF); extracted, sign-off | sign-off `slack` |
+| Slew and capacitance | 320 ps, Liberty | 0 pins over (run 16: 38 pins of one net, up to 344 ps), sign-off `electrical` | sign-off |
+| Clock slew at register pins | 60 ps at TT | 56.9 ps at worst, sign-off `clocks` | sign-off |
+| Utilization at the floorplan | 52% | 52.47% | `make check-floorplan` in CI at `2edf8f6` |
+| Static IR drop per rail | 2.5% | 1.12% worst rail at 75.1 mW, sign-off `ir` | sign-off |
 | Coverage, lines and branches | 90% | 99.8% and 99.4% | sign-off `coverage` |
 | Mutants caught, general and control | 85% and 70% | 86.7% (26 of 30) and 100% (20 of 20) | sign-off `mutants` |
-| SLVT share | at most 35% of cells | 1.4% of 85,840 (run 11: 1.1% of 87,797) | run 12, `make check-slvt` |
-| Idle standard-cell power | at most 15% of full load | 11.1% (4.305 of 38.811 mW, typical, extracted; run 11: 4.374 of 39.352) | run 12, `make check-idle-power` |
-| Clock trunk wire on M6 and M7 | at least 95% | 95.5% of 6,062 um (run 11: 95.3% of 6,218 um) | run 12, `make check-trunk` |
-| Core clock skew | at most 80 ps | 56.7 ps (SS), 42.8 ps (FF), extracted (run 11: 87.0 and 60.2) | run 12, `make check-skew` |
-| Reserved M6 and M7 tracks | empty | empty, 113,137 shapes checked | run 12, `make check-reserved` |
-| Scan shift | 16 chains flush | passes, 3,320 shift cycles | run 11, `make check-scan` |
-| Control outputs after reset | never unknown | passes (Icarus, four-state) | run 11, `make check-reset` |
-| Hand-off views read back | every view | passes: flat timing in both modes at three corners, abstract and models in a top, GDS | run 11, `make handoff` |
+| SLVT share | at most 35% of cells | 1.3% of 85,917 | `make check-slvt` |
+| Idle standard-cell power | at most 15% of full load | 11.1% (4.312 of 38.799 mW) (typical, extracted) | `make check-idle-power` |
+| Clock trunk wire on M6 and M7 | at least 95% | 95.5% of 6,069.0 um on 147 trunk nets | `make check-trunk` |
+| Core clock skew | at most 80 ps | 59.6 ps (SS), 45.7 ps (FF), extracted | `make check-skew` |
+| Reserved M6 and M7 tracks | empty | empty, 113,082 shapes checked | `make check-reserved` |
+| Scan shift | 16 chains flush | passes, 16 chains, 12,479 flops, 3,320 shift cycles | `make check-scan` |
+| Control outputs after reset | never unknown | passes (Icarus, four-state) | `make check-reset` |
+| Hand-off views read back | every view | passes: flat timing in both modes at three corners, abstract and models in a top, GDS | `make handoff` |
 
 Bench, coverage and mutant figures come from `signoff run` on the RTL as
 committed. The four surviving general mutants change no port in any cycle
@@ -99,14 +89,14 @@ The release commit is `2edf8f6`, and its release run is run 17
 so that the locked limits lie beside it, with an empty build folder and
 `make signoff THREADS=10 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record RUN=17`.
 Its stages up to detailed routing ran at `35488a8`, whose inputs to them
-are those of `2edf8f6`, and the ECO stage and every later one at `2edf8f6`.
-Its sign-off is in progress, so **release 1.0 is not yet signed off**. The
-first release run, run 16 at `12caf7d` (`runs/16_release.rst`), ended in
-`SIGNOFF FAIL nesol_mce` on one net over the slew limit (344 ps against
-320 at SS), and the flat read-back of its hand-off constraints missed hold
-at SS by 3.1 ps. Both causes are fixed in the release commit. Open against
-the targets: the all-slot 32-byte stream (22.1 B/cycle against 25,
-`signoff/pending`).
+are those of `2edf8f6`. The ECO stage and every later one ran at
+`2edf8f6`, after the ECO stage of `35488a8` had failed. The flow took
+2 h 48 min of wall time at 10 threads up to the views. `signoff run
+signoff/nesol_mce.toml --release`, run once on that build, ends:
+
+    SIGNOFF PASS nesol_mce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+**Release 1.0 is signed off**: the sign-off passes with the release bars, and every own script passes on the same build. One target of the specification stays open in `signoff/pending`, the all-slot 32-byte stream, at 22.1 B/cycle in and 22.4 out against 25: the close rule sets it (run 14), and a close paced by egress reached 26.2 in a copy of the RTL but failed the mutant bar and the frozen outline's utilization (run 15). The `--release` run did not fail on that row. `make views` and `make handoff` ran on run 17's final database within `make signoff`, and the hand-off manifest names run 17 and commit `2edf8f6`.
 
 ## Layout of the repository
 
@@ -150,8 +140,11 @@ The test command is `make ci`. It runs
 the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections and the
 floorplan and scan targets), and `signoff run --early` on the placed
-database. From a clean copy with an empty HOME and no other environment
-it took 23 minutes at 8 threads (`CI_THREADS`) at commit `ef1f033`, and
-passed. `build/` is a
+database. From a clean copy with an empty HOME and only `PATH`, `FLOW_HOME`
+and `CI_THREADS` set, it took 21 minutes at 4 threads (`CI_THREADS=4`, beside a layout run) at
+commit `2edf8f6`, and passed. In the release run (run 17), `make signoff`
+took 2 h 48 min from an empty build folder to the hand-off views and
+56 min for the sign-off beside the own checks, 3 h 44 min in all, at 10
+threads (`THREADS=10 SIGNOFF_JOBS=10`). `build/` is a
 link to a folder under `/var/cache` on the development machine and an empty
 folder in CI.
