@@ -186,7 +186,13 @@ files. The other stopped on the full disk.
      - pass
      - pass
 
-The hand-off manifest names run 17 and commit ``2edf8f6`` (clean). The
+The hand-off manifest names run 17 and commit ``2edf8f6`` (clean).
+``make handoff RUN=17`` ran once more on the same build after the
+sign-off (23:57 to 00:05) and passed every read-back. It wrote the
+manifest as "dirty", because the ``--record`` run had changed
+``runs/signoff.csv`` in that checkout (the file is committed on its own
+afterwards). With that file restored, ``make views RUN=17`` wrote the
+manifest again as clean, and rebuilt nothing. The
 ``--release`` run did not fail on the open row of ``signoff/pending`` (the
 all-slot 32-byte stream), which the project's own records keep open.
 A single pass from an empty folder at ``2edf8f6`` was not run.

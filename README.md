@@ -96,7 +96,7 @@ signoff/nesol_mce.toml --release`, run once on that build, ends:
 
     SIGNOFF PASS nesol_mce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-**Release 1.0 is signed off**: the sign-off passes with the release bars, and every own script passes on the same build. One target of the specification stays open in `signoff/pending`, the all-slot 32-byte stream, at 22.1 B/cycle in and 22.4 out against 25: the close rule sets it (run 14), and a close paced by egress reached 26.2 in a copy of the RTL but failed the mutant bar and the frozen outline's utilization (run 15). The `--release` run did not fail on that row. `make views` and `make handoff` ran on run 17's final database within `make signoff`, and the hand-off manifest names run 17 and commit `2edf8f6`.
+**Release 1.0 is signed off**: the sign-off passes with the release bars, and every own script passes on the same build. One target of the specification stays open in `signoff/pending`, the all-slot 32-byte stream, at 22.1 B/cycle in and 22.4 out against 25: the close rule sets it (run 14), and a close paced by egress reached 26.2 in a copy of the RTL but failed the mutant bar and the frozen outline's utilization (run 15). The `--release` run did not fail on that row. `make views` and `make handoff` ran on run 17's final database within `make signoff` and once more after it, every read-back passed, and the hand-off manifest names run 17 and commit `2edf8f6`.
 
 ## Layout of the repository
 
