@@ -1,7 +1,8 @@
 // Source arbiter and A register.
 // One source is granted per cycle, round robin, and sources whose record in
-// progress sits in a closed packet go first. A chunk is the head beat plus the
-// next beat of the same record, or up to eight zero words after an early tlast.
+// progress sits in a closed packet go first, oldest close first. A chunk is the
+// head beat plus the next beat of the same record, the beat with an early tlast
+// plus up to four zero words, or up to eight zero words after that.
 // A first chunk waits for its registered fit result before the buffer pops,
 // while a later chunk updates its source at the grant and pops as it leaves
 // the A register, which holds control fields only because the beats are read
@@ -57,6 +58,7 @@ module mce_arbiter (
   logic [SOURCES-1:0] permit_q;
   logic [SOURCES-1:0] inflight_q;
   logic [SOURCES-1:0] urgent_q;
+  logic [SOURCES-1:0] urgent_before_q [SOURCES];
   logic [SOURCES-1:0] owed_q;
   logic [4:0]         record_ctx_q [SOURCES];
   logic [6:0]         record_offset_q [SOURCES];
@@ -76,6 +78,7 @@ module mce_arbiter (
   logic               a_valid_q;
   logic [2:0]         a_source;
   logic [SOURCES-1:0] a_select;
+  logic [SOURCES-1:0] a_upper_select;
   logic               a_zero;
   logic               a_two;
   logic               a_tail;
@@ -106,6 +109,11 @@ module mce_arbiter (
         beats[i] = 2'd2;
         words[i] = (left[i] >= 6'd8) ? 4'd8 : left[i][3:0];
         tail_seen[i] = head_tail[i] || next_tail[i];
+      end else if (head_tail[i]) begin
+        // An early tlast beat carries the first zero words with it.
+        beats[i] = 2'd1;
+        words[i] = (left[i] >= 6'd8) ? 4'd8 : left[i][3:0];
+        tail_seen[i] = 1'b1;
       end else begin
         beats[i] = 2'd1;
         words[i] = (left[i] >= 6'd4) ? 4'd4 : left[i][3:0];
@@ -146,23 +154,27 @@ module mce_arbiter (
     assign masked[i] = inflight_q[i] || waiting_q[i];
   end
 
-  // The four round-robin candidates are formed side by side and chosen at
-  // the end, which keeps the grant a few levels shorter than a serial chain.
-  logic [SOURCES-1:0] urgent_upper;
+  // Urgent sources go in the order in which they became urgent, so the packet
+  // that closed first is completed first. urgent_before_q[i][j] is set while
+  // source j became urgent before source i, or at the same edge with a lower
+  // index. The round-robin candidates are formed beside it and chosen at the
+  // end, which keeps the grant a few levels shorter than a serial chain.
+  logic [SOURCES-1:0] urgent_oldest;
   logic [SOURCES-1:0] eligible_upper;
 
   assign advance = !stall;
   assign eligible = has_chunk & ~masked;
-  assign urgent_eligible = eligible & urgent_q;
+  assign urgent_eligible = eligible & urgent_q & in_record_q;
   assign upper_mask = 8'hff << pointer_q;
-  assign urgent_upper = urgent_eligible & upper_mask;
   assign eligible_upper = eligible & upper_mask;
 
+  for (genvar i = 0; i < SOURCES; i++) begin : g_oldest
+    assign urgent_oldest[i] = urgent_eligible[i] && !(|(urgent_eligible & urgent_before_q[i]));
+  end
+
   always_comb begin
-    if (|urgent_upper) begin
-      grant = lowest_set(urgent_upper);
-    end else if (|urgent_eligible) begin
-      grant = lowest_set(urgent_eligible);
+    if (|urgent_eligible) begin
+      grant = urgent_oldest;
     end else if (|eligible_upper) begin
       grant = lowest_set(eligible_upper);
     end else begin
@@ -272,6 +284,7 @@ module mce_arbiter (
     if (advance) begin
       a_source <= grant_source;
       a_select <= grant;
+      a_upper_select <= grant & (next_valid & ~zero_tail_q);
       a_zero <= |(grant & zero_tail_q);
       a_first <= grant_first;
       a_two <= grant_two;
@@ -296,7 +309,10 @@ module mce_arbiter (
     a_data = '0;
     for (int i = 0; i < SOURCES; i++) begin
       if (a_select[i] && !a_zero) begin
-        a_data = a_data | {next_data[i*256 +: 256], head_data[i*256 +: 256]};
+        a_data[255:0] = a_data[255:0] | head_data[i*256 +: 256];
+      end
+      if (a_upper_select[i] && !a_zero) begin
+        a_data[511:256] = a_data[511:256] | next_data[i*256 +: 256];
       end
     end
   end
@@ -360,6 +376,15 @@ module mce_arbiter (
     assign pop_beats[2*i +: 2] = (first_pop[i] || later_pop[i]) ? {(first_pop[i] ? r_two : a_two), !(first_pop[i] ? r_two : a_two)} : 2'd0;
   end
 
+  // A first chunk whose placement closed its packet makes its source urgent
+  // at the edge after the close, like every other record in that packet.
+  logic [SOURCES-1:0] urgent_next;
+
+  for (genvar i = 0; i < SOURCES; i++) begin : g_urgent
+    assign urgent_next[i] = (in_record_q[i] && ctx_closed[record_ctx_q[i]]) ||
+                            (first_pop[i] && !first_done && ctx_closed[fr_ctx]);
+  end
+
   // Source state
   always_ff @(posedge clk) begin
     for (int i = 0; i < SOURCES; i++) begin
@@ -370,9 +395,17 @@ module mce_arbiter (
         permit_q[i] <= 1'b1;
         inflight_q[i] <= 1'b0;
         urgent_q[i] <= 1'b0;
+        urgent_before_q[i] <= '0;
         owed_q[i] <= 1'b0;
       end else begin
-        urgent_q[i] <= in_record_q[i] && ctx_closed[record_ctx_q[i]];
+        urgent_q[i] <= urgent_next[i];
+        for (int j = 0; j < SOURCES; j++) begin
+          if (urgent_next[i] && !urgent_q[i]) begin
+            urgent_before_q[i][j] <= urgent_q[j] || (urgent_next[j] && (j < i));
+          end else if (urgent_next[j] && !urgent_q[j]) begin
+            urgent_before_q[i][j] <= 1'b0;
+          end
+        end
 
         if (ctx_free_valid) begin
           waiting_q[i] <= 1'b0;
