@@ -131,6 +131,7 @@ module mce_counters (
   end
 
   // STATUS snapshot
+  // The count and the idle bit both describe the cycle before the edge.
   always_ff @(posedge clk) begin
     if (rst) begin
       status <= 9'd0;

@@ -678,14 +678,12 @@ module mce_fit_table (
       threshold_placed_close <= 1'b0;
       evt_close_timeout <= 5'd0;
       evt_close_demand <= 1'b0;
-      ctx_in_use_count <= 5'd0;
     end else begin
       evt_record <= first_chunk && (any_fit || can_open);
       threshold_flag_closes <= threshold_closes;
       threshold_placed_close <= |close_placed;
       evt_close_timeout <= timeout_closes;
       evt_close_demand <= demand_close;
-      ctx_in_use_count <= contexts_used;
     end
   end
 
@@ -693,6 +691,7 @@ module mce_fit_table (
   // close of the placed record comes late in the cycle.
   assign evt_close_threshold = threshold_flag_closes + {4'd0, threshold_placed_close};
   assign ctx_in_use = |(~is_free);
+  assign ctx_in_use_count = contexts_used;
   assign egress_work = |(is_closed | is_draining);
   assign busy = f_valid || evt_record || (threshold_flag_closes != 5'd0) || threshold_placed_close || (evt_close_timeout != 5'd0) || evt_close_demand || (|added_q);
 
