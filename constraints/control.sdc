@@ -11,7 +11,8 @@ set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
 
 # The flow leaves scan_en free so that its hold repair sees the shift paths.
 # scan_en is static in func and its setup is judged at 10 ns in shift, so the
-# flow drops only its setup checks here. Sign-off never takes this branch.
+# flow drops only its setup checks here. Sign-off never takes this branch, and
+# holds scan_en at 0 in func, where its budget then goes unused.
 if {$mode eq "func" && [info exists ::flow_scan_en_free] && $::flow_scan_en_free} {
     set_false_path -setup -from [get_ports scan_en]
 }

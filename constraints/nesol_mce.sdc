@@ -35,10 +35,9 @@ if {$mode eq "func"} {
 source $sdc_dir/clocks.sdc
 
 # Test mode
-if {$mode eq "shift"} {
-    # In shift every scan flop takes SI and every clock gate passes the clock.
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {![info exists ::flow_scan_en_free] || !$::flow_scan_en_free} {
+# In shift scan_en stays free, so its paths to the scan flops and the clock
+# gates are timed at the shift clock together with the chains.
+if {$mode eq "func" && (![info exists ::flow_scan_en_free] || !$::flow_scan_en_free)} {
     # Functional operation ties scan_en low. The flow sets flow_scan_en_free
     # and leaves it free, so that its repair also fixes hold on shift paths.
     set_case_analysis 0 [get_ports scan_en]
