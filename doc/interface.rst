@@ -506,12 +506,14 @@ The CSR port is an AXI4-Lite slave on ``cfg_clk`` with 32-bit data and an
 
 The port handles one write and one read at a time. The write address and
 data may arrive in either order or together. ``csr_awready`` and
-``csr_wready`` are raised together once both are valid, and ``csr_bvalid``
-follows at a later edge. ``csr_arready`` is raised for one cycle and
-``csr_rvalid`` follows at a later edge. A write changes its register at the
-edge at which ``csr_bvalid`` rises. A read returns the values held just before
-the edge at which ``csr_arready`` is high, so a read accepted at the same edge
-as a write returns the value from before the write.
+``csr_wready`` are raised together for one cycle once both are valid, and
+``csr_bvalid`` rises at the edge of the address and data handshake.
+``csr_arready`` is raised for one cycle once ``csr_arvalid`` is high, and
+``csr_rvalid`` rises at the edge of the read address handshake. A write
+changes its register at the edge at which ``csr_bvalid`` rises. A read
+returns the values held just before the edge of its address handshake, so a
+read accepted at the same edge as a write returns the value from before the
+write.
 
 Register map
 ~~~~~~~~~~~~
