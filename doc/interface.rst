@@ -55,8 +55,9 @@ at a cycle in which ``out_tvalid`` is low and they carry no value.
   ``out_tlast``), clears the statistics counters and the packet sequence
   number, and restarts the close-time counter.
 * The CSR registers and the CSR port are not affected, and a CSR access may
-  proceed during a core reset. A counter read while the core is in reset
-  returns 0.
+  proceed during a core reset. A counter or STATUS read accepted at any edge
+  from E0+2 to R0+1 returns 0, and a STATUS read accepted at R0+2 returns
+  0x100.
 * After reset, the ports accept traffic within 4 cycles of R0 (an ingress
   port raises ``tready`` when its unit clock is running, see below).
 
@@ -558,8 +559,9 @@ Register map
      - 0x100
      - Bits 4:0 are the number of contexts in use (open, closed or
        draining). Bit 8 is set when the block is idle: no context in use
-       and every ingress buffer empty. STATUS is a core register: it reads 0
-       while the core is in reset and 0x100 once the idle core has left it.
+       and every ingress buffer empty. Both fields describe the same cycle
+       (see below). In a core reset, reads accepted from edge E0+2 to R0+1
+       return 0, and reads from R0+2 on return 0x100 until traffic arrives.
    * - 0x20
      - PACKETS
      - counter
