@@ -603,13 +603,23 @@ Register map
      - 0
      - Records followed by discarded beats (late ``tlast``)
 
-Every other address is unmapped. Counters are 32 bits and wrap. A write of
-any value to a counter clears it; an event in the same core cycle as the
-clear is counted after it, so no event is lost. Counters belong to the core
-domain: ``rst_n`` clears them and ``cfg_rst_n`` does not. A counter or
-STATUS read returns the core register's value at the core edge before the
-read's acceptance. A write to ID or STATUS is ignored
-with OKAY.
+Every other address is unmapped, and a write to ID or STATUS is ignored with
+OKAY. Counters are 32 bits and wrap. They belong to the core domain:
+``rst_n`` clears them and ``cfg_rst_n`` does not.
+
+A read accepted at edge ``A`` returns PACKETS and PAYLOAD_BYTES for the
+packets whose last beat was transferred up to edge ``A - 2``, and the other
+counters for their events up to edge ``A - 3``. These events are the
+placement for RECORDS, the close edge for the three close counters, the beat
+with the early ``tlast`` for TRUNCATED and beat ``N - 1`` for OVERLONG. A
+STATUS read accepted at edge ``A`` describes the contexts and ingress buffers
+as they stand after edge ``A - 2``. A context is in use from the edge at
+which its packet is opened up to the edge at which it is free again.
+
+A write to a counter clears it at the core edge after the one at which
+``csr_bvalid`` rises (edge ``B``). PACKETS and PAYLOAD_BYTES then count the
+packets transferred from edge ``B`` on, and the other counters their events
+from edge ``B - 1`` on, so no event is lost.
 
 Scan ports
 ----------
