@@ -138,9 +138,11 @@ and ignored on the later beats. The first beat of every record starts a new
      - Normal record.
    * - ``tlast`` on beat ``b < N - 1`` (early)
      - The record keeps its length ``L``. Words ``4(b + 1)`` to ``L - 1`` are
-       sent as zero words. TRUNCATED counts the record. ``tready`` may stay
-       low for up to ``N - 1 - b`` cycles after the beat with ``tlast``
-       while the block writes the zero words.
+       sent as zero words. TRUNCATED counts the record. The zero words are
+       written in groups of up to eight before the port's next record moves
+       on. With no other port busy, ``tready`` stays low for at most
+       ``ceil((N - 1 - b) / 2)`` cycles more than after a normal record of
+       ``b + 1`` beats.
    * - No ``tlast`` on beat ``N - 1`` (late)
      - The record ends at beat ``N - 1``. Every later beat up to and
        including the next beat with ``tlast`` is accepted and discarded.
