@@ -269,8 +269,15 @@ Each record's placement sees every earlier placement, so a record placed at
 one edge is seen by a record to the same slot placed at the next edge.
 
 The block has 24 packet contexts, numbered 0 to 23. A new packet takes the
-free context with the lowest number. The context of a packet is free again no
-later than the edge at which the packet's last beat is transferred.
+free context with the lowest number. Egress frees the context one edge after
+it issues the read for beat ``ceil(F / 4) - 1`` of the packet, the last beat
+that carries words from the payload buffer (the last beat, or the one before
+it when the last beat holds only words of the previous read). Egress reads
+ahead of the port by at most five beats, which fill its output register and
+its four-beat queue. The read for a beat is therefore issued no earlier than
+the edge at which the fifth beat before it on the port is transferred, and at
+least five edges before the beat itself is transferred, so the context is
+free at least four edges before the packet's last beat is transferred.
 
 In a block with no other traffic, a record whose first beat is accepted at
 edge ``t`` is placed at edge ``t + 2``. A packet that this record closes by
@@ -332,7 +339,12 @@ between edges ``X - 2`` and ``X - 1``.
 * Closed packets are those closed at edge ``X - 2`` or earlier that egress
   has not taken by that edge. A close on demand made by the decision at edge
   ``X - 1`` counts as one more. A close by threshold or timeout at edge
-  ``X - 1`` is not counted.
+  ``X - 1`` is not counted. Egress takes a complete packet, in completion
+  order, when it moves the packet into one of its two packet registers (the
+  packet it is reading and the next one). It does so at the end of the first
+  cycle in which one of them is free. A register is free once egress has
+  issued every beat of its packet, up to five beats ahead of the port as
+  given under `Placement`_.
 * Owed ports are the ports whose head record waits, and the port of the
   record being decided, which is counted once. A port becomes owed at the
   edge after the decision that finds no place for its head record, and stays
