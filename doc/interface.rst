@@ -283,13 +283,21 @@ In a block with no other traffic, a record whose first beat is accepted at
 edge ``t`` is placed at edge ``t + 2``. A packet that this record closes by
 threshold therefore carries ``t + 2`` as its close time. The words of a
 one-beat record accepted at edge ``t`` are written at edge ``t + 4``, so a
-packet that such a record closes is complete at ``t + 4``. Once no beat has
-been accepted for 16 edges, every word accepted before has been written, and
-a packet closed then is complete at its close edge. "No other traffic" means
-that no beat of another record is accepted from 16 edges before the record's
-first beat until its placement, and that no egress beat is transferred from
-16 edges before that beat until 8 edges after it (an egress port held by
-``out_tready`` low counts as quiet once its output queue is full).
+packet that such a record closes is complete at ``t + 4``. "No other
+traffic" means that no beat of another record is accepted from 16 edges
+before the record's first beat until its placement, and that no egress beat
+is transferred from 16 edges before that beat until 8 edges after it (an
+egress port held by ``out_tready`` low counts as quiet once its output queue
+is full).
+
+If, beyond that, no beat of another record is accepted and no egress beat is
+transferred until 16 edges after the record's last beat, and the record was
+placed at ``t + 2``, every word of the record, its zero words included, has
+been written by that edge. A packet
+whose records all meet this and that closes later is complete at its close
+edge. Under load the words of a placed record wait for those of the other
+ports, and a record that waits for a context is placed whenever one frees, so
+no count of quiet edges ensures that every placed record has been written.
 
 Closing
 ~~~~~~~
