@@ -322,7 +322,8 @@ Closing
      - A record fits no open packet and can open none. The block then
        closes the fullest open packet of the record's slot, or the fullest
        open packet of any slot when the record's slot has none, and the
-       record waits. Each waiting record closes at most one packet this way
+       record waits. When several are equally full, the choice is free.
+       Each waiting record closes at most one packet this way
        until a packet is opened by another record. No packet is closed on
        demand while the closed packets that egress has not yet taken are at
        least as many as the ports owed a context. The edges at which both
