@@ -411,8 +411,8 @@ Register changes during traffic
 A write to MTU, THRESHOLD or TIMEOUT, and a configuration reset, applies to
 every placement and close decision made from the fourth ``clk`` edge after
 the ``cfg_clk`` edge at which ``csr_bvalid`` rises (or at which the internal
-configuration reset takes hold). Decisions before that see either value. A
-packet never holds more payload than the MTU that was in force when its last
+configuration reset takes hold). Decisions before that edge see the old
+value. A packet never holds more payload than the MTU that was in force when its last
 record was placed, so a packet opened before an MTU is lowered can be longer
 than the new MTU.
 
