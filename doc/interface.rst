@@ -420,54 +420,31 @@ Throughput and latency
 ----------------------
 
 The block places at most one record per cycle and moves up to two beats of
-one record per cycle. With all eight ports busy and ``out_tready`` high, it
-sustains at least 25 payload bytes per cycle in and out for the traffic
-below, with the registers at their reset values unless the table says
-otherwise. The bench holds each of these runs to 25.
+one record per cycle. It must sustain 25 bytes per cycle of payload in and
+out for records of 32 bytes or more, for every mix of sizes and any number
+of the 32 slots.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 24 15 15
+The bench measures this target on the following traffic, with all eight
+ports busy, ``out_tready`` high and the registers at their reset values:
 
-   * - Traffic from every port
-     - Bench run, window
-     - In (B/cycle)
-     - Out (B/cycle)
-   * - Records of 32 to 256 bytes in 8-byte steps, all 32 slots
-     - ``workload``, ``payload``
-     - 29.84
-     - 29.40
-   * - 40-byte records, one slot
-     - ``single``, ``single40``
-     - 34.84
-     - 30.67
-   * - 48-byte records, one slot
-     - ``single``, ``single48``
-     - 33.25
-     - 31.45
-   * - 72-byte records, one slot
-     - ``single``, ``single72``
-     - 31.20
-     - 31.20
-   * - 40-byte records, one slot, THRESHOLD equal to the MTU
-     - ``demand``, ``thrmtu40``
-     - 31.54
-     - 31.26
-   * - Records of 32 to 256 bytes, all 32 slots, THRESHOLD equal to the MTU
-     - ``demand``, ``thrmtu32``
-     - 30.14
-     - 29.93
+* single-size streams of 32, 40, 48, 64, 128 and 256-byte records, each
+  spread evenly over 1, 8, 16, 20, 24, 28 and 32 slots, and
+* the mixed workload of 32 to 256-byte records in 8-byte steps, spread over
+  12 to 32 slots.
 
-32-byte records alone, spread evenly over all 32 slots, stay below 25 bytes
-per cycle, and so below the requirement for records of 32 bytes or more. In
-the ``demand`` run (window ``allslots32``) the block takes 22.08 payload
-bytes per cycle in and sends 22.39 out, with 3.75 records a packet. There
-are more live slots than the 24 contexts, so nearly every packet of that
-stream is closed on demand after three or four records. The close rule,
-not the contexts, the header or egress, sets this figure: with an ideal fit
-stage the same close on demand carries 22.2 bytes a cycle, while a close
-paced by egress would carry 27.3 (run 14). The limit is derived in
-:doc:`plan` (Throughput).
+The figures it measures, and the streams that stay below the target, are
+listed in the targets table of the README.
+
+32-byte records spread evenly over all 32 slots are one of these streams.
+They stay below the target because there are more live slots than the 24
+contexts, so nearly every packet of the stream is closed on demand after
+three or four records. In the bench's ``demand`` run, window ``allslots32``
+(2,000 edges after 500 edges of warm-up, at the seed that the sign-off
+uses), the block takes 21.65 payload bytes per cycle in and sends 21.59 out,
+with 3.10 records a packet. The close rule, not the contexts, the header or
+egress, sets this figure: with an ideal fit stage the same close on demand
+carries 22.2 bytes a cycle, while a close paced by egress would carry 27.3
+(run 14). The limit is derived in :doc:`plan` (Throughput).
 
 A packet's close-to-egress latency runs from its start event to the edge at
 which its first beat is transferred on the egress port. The start event is
