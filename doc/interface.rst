@@ -449,11 +449,12 @@ carries 22.2 bytes a cycle, while a close paced by egress would carry 27.3
 A packet's close-to-egress latency runs from its start event to the edge at
 which its first beat is transferred on the egress port. The start event is
 the later of the edge at which the packet was closed (the close time in its
-header) and the edge at which the last beat of its last record was accepted.
-When the egress port is idle at the start event (every earlier packet has
-been transferred and ``out_tready`` stays high), the latency is at most 16
-cycles. While a packet is closed but not complete, chunks of its records are
-granted ahead of all other traffic.
+header) and the edge at which the last beat of any of its records was
+accepted. When the egress port is idle at the start event (every earlier
+packet has been transferred and ``out_tready`` stays high), the latency is
+at most 16 cycles. While a packet is closed but not complete, the rest of its records
+goes ahead of all other traffic, and the records of packets that closed
+earlier go first (at one close edge, by port number).
 
 CSR port
 --------
