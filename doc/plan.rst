@@ -16,9 +16,11 @@ Pipeline
 
 A record moves through the block in chunks. A chunk is the head beat of one
 source and, when it belongs to the same record and is already buffered, the
-next beat: up to eight words (512 bits) of one record. Moving two beats in a
-cycle keeps 40, 48 and 72-byte records at or above 25 bytes per cycle, where
-one beat per cycle would give 20, 24 and 24.
+next beat: up to eight words (512 bits) of one record. A beat with an early
+``tlast`` that goes alone takes up to four zero words with it in the upper
+half, and the zero words after that go as chunks of their own. Moving two
+beats in a cycle keeps 40, 48 and 72-byte records at or above 25 bytes per
+cycle, where one beat per cycle would give 20, 24 and 24.
 
 .. list-table::
    :header-rows: 1
@@ -29,12 +31,12 @@ one beat per cycle would give 20, 24 and 24.
      - Work
    * - I
      - ``mce_ingress_buffer`` (x8)
-     - Frame records, hold ``SOURCE_DEPTH`` beats, write zero beats after an
-       early ``tlast``, drop beats after a late one
+     - Frame records, hold ``SOURCE_DEPTH`` beats, mark the beat with an
+       early ``tlast`` as the record's tail, drop beats after a late one
    * - A
      - ``mce_arbiter``
      - Grant one source a cycle, round robin, chunks owed to closed packets
-       first; register the chunk
+       first in the order of their closes; register the chunk
    * - F
      - ``mce_fit_table``, ``mce_best_fit``
      - Place a first chunk, or pass a later chunk with its source's context
@@ -56,7 +58,8 @@ The A register holds the grant and the chunk's control fields, not its data.
 The chunk's beats stay in the source's buffer until the chunk leaves the A
 register; the F register then takes them through a 512-bit multiplexer
 selected by a registered one-hot source, which keeps the wide multiplexer off
-the grant path and saves 512 flops. A later chunk pops its beats as it leaves
+the grant path and saves 512 flops. The upper half is selected only for a
+two-beat chunk and is zero otherwise. A later chunk pops its beats as it leaves
 the A register. A first chunk pops them when its fit result returns, one edge
 after the fit. The granted source is masked until its beats are popped (three
 cycles for a first chunk, two for a later one), so the buffers never see a fit
@@ -64,10 +67,23 @@ decision in the cycle it is made. A first chunk that cannot be placed is not
 popped; its source is marked waiting and skipped until a context is freed,
 including a free at the edge of its own failed decision.
 
-After an early ``tlast`` the buffer marks the beat as the record's tail and
-the arbiter supplies the rest of the reservation as zero chunks of up to eight
-words, one a cycle, with no buffer beats. A zero chunk does not mask its
-source.
+After an early ``tlast`` the buffer marks the beat as the record's tail. When
+the tail beat goes as a chunk of its own, that chunk counts up to eight words,
+so its zero upper half covers the first four zero words. The arbiter supplies
+the rest of the reservation as zero chunks of up to eight words, one a cycle,
+with no buffer beats. A zero chunk does not mask its source, and the source's
+next record waits until the last one has been granted. A record of 32 words
+with ``tlast`` on its first beat therefore takes its first chunk and three
+zero chunks.
+
+A source is urgent while its record in progress sits in a closed packet. It
+becomes urgent at the edge after the close, also when the close came from the
+placement of its own first chunk, because the fit result that starts its
+record comes back at that edge. Urgent sources are granted ahead of the
+others, in the order in which they became urgent, so the packet that closed
+first is completed first. An 8 x 8 age matrix keeps that order, and sources
+that became urgent at the same edge go by index. The rest share the grant
+round robin.
 
 Stall
 ~~~~~
