@@ -259,9 +259,12 @@ packet is complete at ``W``, egress takes it and issues its first read at
 ``W+5``, and the first beat is transferred at ``W+6``. Ahead of that, the
 closing chunk passes the A, F and P stages and its holding register in about
 four edges. With egress idle the start event is followed by the first beat
-after 10 to 11 edges, against the limit of 16; a stall for a bank conflict
-adds one edge, and a truncated record's zero chunks add one edge for each
-eight zero words after the first chunk.
+after 10 to 11 edges, against the limit of 16. A stall for a bank conflict
+adds one edge, and a truncated record adds one edge for each zero chunk, that
+is for each eight zero words beyond the four that a lone tail beat carries.
+Because urgent sources go in the order of their closes, the chunks still owed
+to a closed packet wait only for those owed to packets that closed before
+it.
 
 Throughput
 ----------
