@@ -192,8 +192,8 @@ traffic over all 32 slots leaves several sources waiting at once, each of
 them closes a packet, the closes outrun egress and few contexts stay open.
 With 32-byte records over all slots (MTU 1024, threshold 896), packets then
 carry 1.2 to 1.6 records and the block moves 17 to 19 bytes per cycle. With
-the limit they carry 3.2 to 3.8 records and the block moves 22 bytes per
-cycle.
+the limit they carry 3.1 to 4.0 records and the block moves 21.6 to 22.8 bytes
+per cycle (Verilator seeds 1 to 12).
 
 The arbiter compares the two counts into flops every cycle, with a second
 answer for one more closed packet, which it takes when the first chunk one
@@ -273,9 +273,8 @@ The fit stage places one first chunk a cycle, and a chunk carries up to
 64 bytes of one record, so the input takes 32 bytes a cycle of 32-byte
 records and more of longer ones. Egress spends one beat of every packet on
 the header, which is a small share once records are longer than 32 bytes or
-packets hold many records. The traffic that sustains 25 bytes per cycle,
-and what the bench measures for it, is listed in :doc:`interface`
-(Throughput and latency).
+packets hold many records. The target and the traffic on which the bench
+measures it are given in :doc:`interface` (Throughput and latency).
 
 32-byte records spread evenly over all 32 slots are the hard case, because
 there are more live slots than the 24 contexts. Two stages then spend a
@@ -302,40 +301,42 @@ joins that packet. With a share ``mu`` of the misses joining,
 until its last row is read, so ``K <= 23`` while egress sends.
 
 With ``mu = 0`` this would give ``N <= 32 / 9 = 3.56`` and at most 24.98
-bytes a cycle at egress, but that does not hold. In the bench's ``demand``
-run (window ``allslots32``, the seed that the sign-off uses) the block takes
-22.08 bytes a cycle in and sends 22.39 out with 3.75 records a packet. At
-``K <= 23`` that needs ``mu >= 5%``, and at 3.75 records a packet egress
-could carry 25.3 bytes a cycle. Egress sends a beat in 89% of the cycles
-(22.39 / 32 x 4.75 / 3.75), so it does not hold the stream back.
+bytes a cycle at egress, but records do join. In the bench's ``demand`` run
+(window ``allslots32``, the seed that the sign-off uses) the block takes
+21.65 bytes a cycle in and sends 21.59 out with 3.10 records a packet. Under
+Verilator seeds 2 to 12 (``+verilator+seed+2`` and so on) the same run takes
+21.60 to 22.83 bytes a cycle in at 3.22 to 3.96 records a packet. Three of
+those seeds pack more than 3.56 records a packet, which at ``K <= 23`` needs
+``mu > 0`` (``mu >= 10%`` at 3.96). At 3.10 records a packet egress could
+carry 24.2 bytes a cycle, and it sends a beat in 89% of the cycles
+(21.59 / 32 x 4.10 / 3.10), so it does not hold the stream back.
 
-The fit stage does. At 22.08 bytes a cycle it places 0.69 records a cycle,
-so if it decides in every cycle, 0.31 decisions a cycle place nothing, which
-is ``phi = 1.68`` a packet. One of them is the close. The other 0.68 place
+The fit stage does. At 21.65 bytes a cycle it places 0.68 records a cycle,
+so if it decides in every cycle, 0.32 decisions a cycle place nothing, which
+is ``phi = 1.48`` a packet. One of them is the close. The other 0.48 place
 nothing and close nothing: a freed context clears the wait of every waiting
 source, all of them try again, one takes the context and the others fail
-once more, and a record whose close is held back fails without one. The
-``demand`` run under Verilator seeds 2 to 12 (``+verilator+seed+2`` and so
-on) gives 21.6 to 22.5 bytes a cycle in at 3.24 to 3.54 records a packet.
-The input stays near 22 whatever the packing, as it does when the fit stage
-decides in every cycle, while an egress limit would follow ``32N / (N + 1)``
-over 24.4 to 25.0.
+once more, and a record whose close is held back fails without one. Over the
+twelve seeds the input stays between 21.6 and 22.8 whatever the packing, as
+it does when the fit stage decides in every cycle, while an egress limit
+would follow ``32N / (N + 1)`` over 24.2 to 25.5.
 
 The corrected bound is ``in = out <= 32N / (N + phi)`` with ``phi >= 1``
 and ``N = 32 / ((32 - K)(1 - mu))``, ``K <= 23``. The contexts and beats
 alone do not rule out 25 bytes a cycle, because records that join a packet
 opened by another waiting record let ``N`` pass 3.57. The decisions that
-place nothing do: 25 bytes a cycle needs ``phi <= 0.28N``, which is 0.91 to
-1.05 at 3.24 to 3.75 records a packet. Below 3.57 records a packet that is
-less than the close alone, and at 3.75 it leaves one more failed decision
-in twenty packets, against 0.68 a packet in the sign-off run.
+place nothing do: 25 bytes a cycle needs ``phi <= 0.28N``, which is 0.87 to
+1.11 at 3.10 to 3.96 records a packet. Below 3.57 records a packet that is
+less than the close alone, and at 3.96 it leaves about one more failed
+decision in nine packets, against 0.48 a packet in the sign-off run.
 
 An idealized fit stage shows that the failed decisions are not what holds
 the stream (run 14, ``make bound``). It places a record in every cycle in
 which any waiting record fits, opens a packet in the same decision, and
 keeps the contexts, the payload buffer and egress as specified. With the
 block's close on demand it carries 22.2 bytes a cycle over seeds 1 to 12,
-which is what the RTL carries, and 23.0 with the best victim that hardware
+close to the 22.1 that the RTL carries on average over its own seeds 1 to
+12, and 23.0 with the best victim that hardware
 could pick (the slot with the fewest buffered records). A close on demand
 comes only once the sources have stopped, and its context returns only
 after egress has read the packet, so egress sends the closed packets as a
