@@ -371,6 +371,9 @@ long end and on hold at the zero minimum.
      - 0 to 500 ps
      - 5 fF
 
+In the ``func`` mode ``scan_en`` is held at 0, so its budget above is not
+timed there. It is timed in the ``shift`` mode (see `Scan`_).
+
 Every input, the clocks included, is taken as driven by
 ``BUFx4_ASAP7_75t_R``. For example, a host queue must bring ``in3_tdata``
 to the pin within 400 ps of the clock edge at the block's registers,
@@ -397,6 +400,13 @@ Each model is written by ``write_timing_model`` in a separate OpenROAD
 process with only that corner loaded, on the extracted parasitics of the
 final database. Note the following before using one:
 
+* The models describe the ``func`` mode. They are written from the
+  ``func`` constraints, which hold ``scan_en`` at 0, so ``scan_en`` has no
+  arc in them. ``scan_in`` keeps its setup and hold checks and ``scan_out``
+  its clock-to-output arc as the ``func`` mode times them, against ``clk``
+  (``cfg_clk`` for chain 15). The shift timing of these pins, at 10 ns with
+  ``scan_en`` free, is in ``nesol_mce.shift.sdc`` and must be checked flat,
+  as sign-off does.
 * The models carry none of the block's derates (5% on cells and nets, and
   10% on the SRAM cells). ``write_timing_model`` does not apply
   ``set_timing_derate``, so the chip must add its own on-chip variation.
@@ -474,9 +484,11 @@ Scan
 
 In the func mode ``scan_en`` is tied low. In the shift mode the tester
 drives both clocks at 10 ns (100 MHz) with their rising edges together, and
-``scan_en`` is high. Every port then has a budget of 4.0 ns. There are 16
-chains from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two
-clocks. The scan flip-flops
+``scan_en`` is high. The shift constraints leave ``scan_en`` free rather
+than holding it at 1, so its paths to the scan flip-flops and the clock
+gates are timed at 10 ns together with the chains from ``scan_in``. Every
+port then has a budget of 4.0 ns. There are 16 chains from ``scan_in[k]``
+to ``scan_out[k]``, and no chain mixes the two clocks. The scan flip-flops
 shift through their inverting output, so a chain of odd length inverts its
 data.
 
