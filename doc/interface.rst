@@ -293,9 +293,8 @@ is full).
 If, beyond that, no beat of another record is accepted and no egress beat is
 transferred until 16 edges after the record's last beat, and the record was
 placed at ``t + 2``, every word of the record, its zero words included, has
-been written by that edge. A packet
-whose records all meet this and that closes later is complete at its close
-edge. Under load the words of a placed record wait for those of the other
+been written by that edge. A packet whose records all meet this and that
+closes later is complete at its close edge. Under load the words of a placed record wait for those of the other
 ports, and a record that waits for a context is placed whenever one frees, so
 no count of quiet edges ensures that every placed record has been written.
 
@@ -323,8 +322,8 @@ Closing
        closes the fullest open packet of the record's slot, or the fullest
        open packet of any slot when the record's slot has none, and the
        record waits. When several are equally full, the choice is free.
-       Each waiting record closes at most one packet this way
-       until a packet is opened by another record. No packet is closed on
+       Each waiting record closes at most one packet this way until a
+       packet is opened by another record. No packet is closed on
        demand while the closed packets that egress has not yet taken are at
        least as many as the ports owed a context. The edges at which both
        are counted are given in `Closes on demand held back`_.
@@ -412,9 +411,9 @@ A write to MTU, THRESHOLD or TIMEOUT, and a configuration reset, applies to
 every placement and close decision made from the fourth ``clk`` edge after
 the ``cfg_clk`` edge at which ``csr_bvalid`` rises (or at which the internal
 configuration reset takes hold). Decisions before that edge see the old
-value. A packet never holds more payload than the MTU that was in force when its last
-record was placed, so a packet opened before an MTU is lowered can be longer
-than the new MTU.
+value. A packet never holds more payload than the MTU that was in force when
+its last record was placed, so a packet opened before an MTU is lowered can
+be longer than the new MTU.
 
 Throughput and latency
 ----------------------
@@ -452,9 +451,10 @@ the later of the edge at which the packet was closed (the close time in its
 header) and the edge at which the last beat of any of its records was
 accepted. When the egress port is idle at the start event (every earlier
 packet has been transferred and ``out_tready`` stays high), the latency is
-at most 16 cycles. While a packet is closed but not complete, the rest of its records
-goes ahead of all other traffic, and the records of packets that closed
-earlier go first (at one close edge, by port number).
+at most 16 cycles. While a packet is closed but not complete, the rest of
+its records goes ahead of all other traffic. Among such packets the one
+closed first goes first, and records whose packets closed at the same edge
+go in port order.
 
 CSR port
 --------
