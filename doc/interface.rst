@@ -294,9 +294,10 @@ If, beyond that, no beat of another record is accepted and no egress beat is
 transferred until 16 edges after the record's last beat, and the record was
 placed at ``t + 2``, every word of the record, its zero words included, has
 been written by that edge. A packet whose records all meet this and that
-closes later is complete at its close edge. Under load the words of a placed record wait for those of the other
-ports, and a record that waits for a context is placed whenever one frees, so
-no count of quiet edges ensures that every placed record has been written.
+closes later is complete at its close edge. Under load the words of a
+placed record wait for those of the other ports, and a record that waits for
+a context is placed whenever one frees, so no count of quiet edges ensures
+that every placed record has been written.
 
 Closing
 ~~~~~~~
