@@ -465,8 +465,9 @@ module nesol_mce_tb;
           latency_samples++;
           if (latency > latency_max) latency_max = latency;
           if (latency > 16)
-            report_error($sformatf("packet %0d: close-to-egress latency %0d cycles with egress idle", packet.number,
-                                   latency));
+            report_error($sformatf("packet %0d of slot %0d: first beat at edge %0d, %0d cycles after its start event at %0d with egress idle",
+                                   packet.number, packet.slot, packet_first_edge - scoreboard.r0_edge, latency,
+                                   packet.start_event - scoreboard.r0_edge));
         end
         if (exact_mode) begin
           model.match(packet);
@@ -1634,6 +1635,7 @@ module nesol_mce_tb;
     stop_traffic();
     flush();
     full_arbitration_latency();
+    burst_latency();
     check_counters();
   endtask
 
@@ -1686,6 +1688,73 @@ module nesol_mce_tb;
                              close_cycles));
     stop_traffic();
     flush();
+  endtask
+
+  // Close-to-egress latency after bursts. At a threshold of 8 bytes every
+  // record closes its own packet when it is placed. After a quiet spell every
+  // port starts one to three records at one edge, and about a third of them
+  // end with an early tlast, so their zero words are still owed when the
+  // packet closes. The egress check holds every packet whose start event
+  // finds egress idle to 16 cycles.
+  localparam int BURST_TRIALS = 100;
+
+  task automatic burst_latency();
+    int saved_max;
+    int saved_samples;
+    record_plan_t plan;
+    saved_max = latency_max;
+    saved_samples = latency_samples;
+    latency_max = 0;
+    latency_samples = 0;
+    configure(1024, 8, 60000);
+
+    // Port 7 starts first with a 22-word record cut after beat 2, and the
+    // three long records of ports 0 to 2 are granted between its chunks
+    host_queue[6].push_back(plan_record(31, 1));
+    burst_quiet(QUIET_EDGES);
+    for (int source = 0; source < SOURCES; source++) begin
+      int lengths [SOURCES] = '{31, 31, 26, 4, 4, 4, 4, 22};
+      plan = plan_record(8 + source, lengths[source]);
+      if (source == 7)
+        plan.early_beat = 2;
+      host_queue[source].push_back(plan);
+    end
+    burst_quiet(QUIET_EDGES);
+
+    // Random bursts, the round-robin pointer moved by a one-beat record
+    for (int trial = 0; trial < BURST_TRIALS; trial++) begin
+      if ($urandom_range(1))
+        host_queue[$urandom_range(SOURCES - 1)].push_back(plan_record($urandom_range(SLOTS - 1), 1));
+      burst_quiet(QUIET_EDGES + $urandom_range(24));
+      for (int source = 0; source < SOURCES; source++)
+        for (int count = $urandom_range(3, 1); count > 0; count--) begin
+          int beats;
+          plan = plan_record($urandom_range(SLOTS - 1), $urandom_range(32, 1));
+          beats = ceil_div(plan.length, 4);
+          if (beats > 1 && $urandom_range(2) == 0)
+            plan.early_beat = $urandom_range(beats - 2);
+          host_queue[source].push_back(plan);
+        end
+    end
+    burst_quiet(QUIET_EDGES);
+
+    if (latency_samples > 0)
+      $display("FIGURE burst_close_to_egress_cycles %0d", latency_max);
+    $display("FIGURE burst_close_to_egress_samples %0d", latency_samples);
+    if (latency_samples < BURST_TRIALS + 1)
+      report_error($sformatf("only %0d burst packets left with egress idle, expected one a burst at least",
+                             latency_samples));
+    if (saved_max > latency_max)
+      latency_max = saved_max;
+    latency_samples += saved_samples;
+    configure(1024, 896, 65535);
+  endtask
+
+  // Send what is queued, wait until every record has left, then idle
+  task automatic burst_quiet(int quiet_edges);
+    while (!hosts_idle()) step();
+    drain();
+    step(quiet_edges);
   endtask
 
   // One record size from every source to one slot
@@ -2800,7 +2869,7 @@ module nesol_mce_tb;
 
     // Watchdog at about twice the length of a passing run
     case (test_name)
-      "latency": edge_limit = 6000;
+      "latency": edge_limit = 30000;
       "single", "framing", "backpressure", "csr": edge_limit = 9000;
       "reset": edge_limit = 14000;
       "demand": edge_limit = 55000;
