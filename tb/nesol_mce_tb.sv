@@ -390,6 +390,7 @@ module nesol_mce_tb;
   // Packet engine
 
   int ready_percent;
+  int ready_period;
   bit ready_hold;
   longint last_ready_low_edge;
   bit in_packet;
@@ -991,6 +992,8 @@ module nesol_mce_tb;
         host_drive(source);
       if (ready_hold)
         out_tready = 0;
+      else if (ready_period > 0)
+        out_tready = edge_count % ready_period == 0;
       else
         out_tready = $urandom_range(99) < ready_percent;
       if (edge_was_cfg) begin
@@ -2565,6 +2568,9 @@ module nesol_mce_tb;
     scoreboard.expected_count[COUNTER_PACKETS] = value;
     check_counters();
 
+    status_while_draining();
+    check_counters();
+
     // Every counter clears
     for (int index = 0; index < COUNTERS; index++) begin
       csr_write(ADDR_COUNTERS + 8'(4 * index), $urandom());
@@ -2572,6 +2578,109 @@ module nesol_mce_tb;
     end
     check_counters();
     check_status(0);
+  endtask
+
+  localparam int STATUS_TRIALS = 100;
+
+  // STATUS while the last packets drain. One to three packets are open, a
+  // threshold write closes them all, and egress takes a beat one cycle in
+  // three or five. STATUS is read back to back from before the write until
+  // every packet has left. With no traffic the idle bit must be set exactly
+  // when the count is 0, and the count can only fall, never above the
+  // packets still to finish. The edge of the last beat moves against the
+  // cfg_clk edges from trial to trial, and both phases must be seen.
+  task automatic status_while_draining();
+    int phases [2] = '{0, 0};
+    int reads;
+    reads = 0;
+    for (int trial = 0; trial < STATUS_TRIALS; trial++) begin
+      int opened;
+      int source;
+      int slots [$];
+      int previous;
+      int after_last;
+      longint start;
+      longint write_accept;
+      longint last_end;
+      csr_result_t write_result;
+      csr_result_t read_result;
+
+      // Packets in their own slots
+      slots.delete();
+      opened = $urandom_range(3, 1);
+      source = $urandom_range(SOURCES - 1);
+      while (slots.size() < opened) begin
+        int slot;
+        slot = $urandom_range(SLOTS - 1);
+        if (!(slot inside {slots}))
+          slots.push_back(slot);
+      end
+      foreach (slots[index])
+        host_queue[source].push_back(plan_record(slots[index], $urandom_range(32, 1)));
+      while (!hosts_idle()) step();
+      step(QUIET_PLACE_EDGES + $urandom_range(3));
+      start = edge_count;
+
+      // Close them all and read STATUS until they are gone
+      ready_period = $urandom_range(1) ? 3 : 5;
+      write_accept = -1;
+      previous = opened;
+      after_last = 0;
+      fork
+        begin
+          csr_access(1, ADDR_THRESHOLD, 8, write_result);
+          write_accept = write_result.accept_edge;
+        end
+        while (after_last < 3) begin
+          int count;
+          int finished_packets;
+          longint value_edge;
+          csr_access(0, ADDR_STATUS, 0, read_result);
+          reads++;
+          value_edge = read_result.accept_edge - 1;
+          count = int'(read_result.data[4:0]);
+          finished_packets = packets_since(start) - packets_since(value_edge + 1);
+          if (read_result.data[31:9] != 0 || read_result.data[7:5] != 0)
+            report_error($sformatf("STATUS reads %h", read_result.data));
+          if (read_result.data[8] && count != 0)
+            report_error($sformatf("STATUS reads %h at edge %0d: idle with %0d contexts in use", read_result.data,
+                                   value_edge - scoreboard.r0_edge, count));
+          if (!read_result.data[8] && count == 0)
+            report_error($sformatf("STATUS reads %h at edge %0d: not idle with no context in use and no traffic",
+                                   read_result.data, value_edge - scoreboard.r0_edge));
+          if (count > previous || count > opened - finished_packets)
+            report_error($sformatf("STATUS reads %h at edge %0d: %0d contexts after %0d, with %0d of %0d packets left",
+                                   read_result.data, value_edge - scoreboard.r0_edge, count, previous,
+                                   finished_packets, opened));
+          if ((write_accept < 0 || value_edge < write_accept) && read_result.data != 32'(opened))
+            report_error($sformatf("STATUS reads %h at edge %0d before the threshold write, expected %h",
+                                   read_result.data, value_edge - scoreboard.r0_edge, opened));
+          if (finished_packets == opened && read_result.data != 32'h100)
+            report_error($sformatf("STATUS reads %h at edge %0d after the last packet left, expected 100",
+                                   read_result.data, value_edge - scoreboard.r0_edge));
+          previous = count;
+          if (finished_packets == opened)
+            after_last++;
+          if (error_count > 0)
+            break;
+        end
+      join
+      ready_period = 0;
+      if (error_count > 0) begin
+        drain();
+        return;
+      end
+      if (packets_since(start) != opened)
+        report_error($sformatf("%0d packets left after the threshold write, expected %0d", packets_since(start), opened));
+      last_end = packet_end_edges[packet_end_edges.size() - 1];
+      phases[(last_end - last_cfg_edge) & 1]++;
+      csr_write(ADDR_THRESHOLD, 896);
+      step(8);
+    end
+    $display("FIGURE status_reads %0d", reads);
+    if (phases[0] < STATUS_TRIALS / 4 || phases[1] < STATUS_TRIALS / 4)
+      report_error($sformatf("bench: the last packet left on a cfg_clk edge %0d times and between them %0d times",
+                             phases[0], phases[1]));
   endtask
 
   // Exact packets after a reset: records of 64 bytes to slot 1 until the
@@ -2870,7 +2979,8 @@ module nesol_mce_tb;
     // Watchdog at about twice the length of a passing run
     case (test_name)
       "latency": edge_limit = 30000;
-      "single", "framing", "backpressure", "csr": edge_limit = 9000;
+      "single", "framing", "backpressure": edge_limit = 9000;
+      "csr": edge_limit = 36000;
       "reset": edge_limit = 14000;
       "demand": edge_limit = 55000;
       "idle": edge_limit = 60000;
@@ -2890,6 +3000,7 @@ module nesol_mce_tb;
     latency_max = 0;
     latency_samples = 0;
     ready_percent = 100;
+    ready_period = 0;
     ready_hold = 0;
     last_ready_low_edge = 0;
     in_packet = 0;
