@@ -625,6 +625,7 @@ module nesol_mce_tb;
   csr_request_t read_queue[$];
   csr_result_t csr_results[int];
   int next_csr_id;
+  longint last_write_accept;
 
   // Write channel
   bit write_loaded;
@@ -724,6 +725,7 @@ module nesol_mce_tb;
         write_response_count = write_request.response_delay;
         b_rise_seen = 0;
         csr_results[write_request.id].accept_edge = edge_number;
+        last_write_accept = edge_number;
         track = track_of(write_request.address);
         if (track != null)
           track.change(register_value(write_request.address, write_request.data), edge_number, 64'sh7FFF_FFFF_FFFF);
@@ -2734,7 +2736,6 @@ module nesol_mce_tb;
       int previous;
       int after_last;
       longint start;
-      longint write_accept;
       longint last_end;
       csr_result_t write_result;
       csr_result_t read_result;
@@ -2757,23 +2758,21 @@ module nesol_mce_tb;
 
       // Close them all and read STATUS until they are gone
       ready_period = $urandom_range(1) ? 3 : 5;
-      write_accept = -1;
       previous = opened;
       after_last = 0;
       fork
-        begin
-          csr_access(1, ADDR_THRESHOLD, 8, write_result);
-          write_accept = write_result.accept_edge;
-        end
+        csr_access(1, ADDR_THRESHOLD, 8, write_result);
         while (after_last < 3) begin
           int count;
           int finished_packets;
+          bit written;
           longint value_edge;
           csr_access(0, ADDR_STATUS, 0, read_result);
           reads++;
           value_edge = read_result.accept_edge - 1;
           count = int'(read_result.data[4:0]);
           finished_packets = packets_since(start) - packets_since(value_edge + 1);
+          written = last_write_accept > start && last_write_accept <= value_edge;
           if (read_result.data[31:9] != 0 || read_result.data[7:5] != 0)
             report_error($sformatf("STATUS reads %h", read_result.data));
           if (read_result.data[8] && count != 0)
@@ -2783,10 +2782,10 @@ module nesol_mce_tb;
             report_error($sformatf("STATUS reads %h at edge %0d: not idle with no context in use and no traffic",
                                    read_result.data, value_edge - scoreboard.r0_edge));
           if (count > previous || count > opened - finished_packets)
-            report_error($sformatf("STATUS reads %h at edge %0d: %0d contexts after %0d, with %0d of %0d packets left",
+            report_error($sformatf("STATUS reads %h at edge %0d: %0d contexts after %0d, with %0d of %0d packets still to leave",
                                    read_result.data, value_edge - scoreboard.r0_edge, count, previous,
-                                   finished_packets, opened));
-          if ((write_accept < 0 || value_edge < write_accept) && read_result.data != 32'(opened))
+                                   opened - finished_packets, opened));
+          if (!written && read_result.data != 32'(opened))
             report_error($sformatf("STATUS reads %h at edge %0d before the threshold write, expected %h",
                                    read_result.data, value_edge - scoreboard.r0_edge, opened));
           if (finished_packets == opened && read_result.data != 32'h100)
@@ -3154,6 +3153,7 @@ module nesol_mce_tb;
     cfg_r0 = -1;
     last_cfg_edge = 0;
     next_csr_id = 0;
+    last_write_accept = -1;
     write_loaded = 0;
     read_loaded = 0;
     csr_abandon();
