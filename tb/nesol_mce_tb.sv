@@ -2542,6 +2542,25 @@ module nesol_mce_tb;
     stop_traffic();
     flush();
     check_counters();
+
+    // A packet that completes while egress is held with its output register
+    // and queue full of the packet before. The first packet takes 4, 5 or 6
+    // beats, so that the second finds egress with one credit, none, or
+    // still busy with the first.
+    configure(1024, 8, 65535);
+    for (int trial = 0; trial < 6; trial++) begin
+      int first_key;
+      int second_key;
+      ready_hold = 1;
+      send_record(trial % SOURCES, plan_record(1, 14 + 4 * (trial % 3)), first_key);
+      step(40);
+      send_record((trial + 3) % SOURCES, plan_record(2, $urandom_range(32, 1)), second_key);
+      step(40);
+      ready_hold = 0;
+      wait_delivered(second_key, 200);
+    end
+    configure(1024, 896, 1024);
+    check_counters();
   endtask
 
   // Registers and the AXI4-Lite port
