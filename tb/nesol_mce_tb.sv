@@ -2788,7 +2788,7 @@ module nesol_mce_tb;
           longint value_edge;
           csr_access(0, ADDR_STATUS, 0, read_result);
           reads++;
-          value_edge = read_result.accept_edge - 1;
+          value_edge = read_result.accept_edge - 2;
           count = int'(read_result.data[4:0]);
           finished_packets = packets_since(start) - packets_since(value_edge + 1);
           written = last_write_accept > start && last_write_accept <= value_edge;
