@@ -309,7 +309,8 @@ runs in ``runs/``.
      - ``demand`` run, measured window ``allslots32`` (reported, not held
        to 25 B/cycle); run 10
      - misses: 18.0 B/cycle in and 18.05 out, 1.32 records a packet, before
-       the change; 22.08 in and 22.39 out after it; listed as pending
+       the change; 22.03 in and 22.22 out, 3.36 records a packet, on the
+       current RTL and the window's own record draws; listed as pending
    * - B6
      - The input budgets count from the register nearest the mean clock
        arrival. The flow times both corners in one session and picked one
@@ -439,3 +440,70 @@ runs in ``runs/``.
        corner's own register.
      - Flat read-back of the views, ``make handoff`` (runs 16 and 17)
      - fails at -3.1 ps (run 16); passes, worst hold +5.5 ps at SS and +2.4 ps at FF (run 17)
+   * - B15
+     - Every port starts a record at one edge with the round-robin pointer
+       at port 7, which sends a 22-word record with ``tlast`` on beat 2;
+       ports 0, 1 and 2 close their packets in the three cycles after port
+       7's. Urgent sources were granted round robin among themselves, so
+       port 7's last chunks waited behind the others and its packet's first
+       beat left 18 cycles after its start event. A source whose own first
+       chunk closed its packet became urgent one edge late, and the zero
+       words after an early ``tlast`` took one chunk more than needed.
+     - serious
+     - Urgent sources are granted in the order in which they became urgent
+       (oldest close first, ties by port), a source is urgent from the edge
+       after its packet's close whichever record closed it, and the beat
+       with an early ``tlast`` carries up to four zero words.
+     - ``latency`` run (directed burst and 100 random bursts after quiet
+       spells, a third with an early ``tlast``, THRESHOLD 8); fails on the
+       RTL of release 1.0 with 18 cycles
+     - passes: 13 cycles for the directed packet, 15 worst over 102
+       packets
+   * - B16
+     - STATUS took its idle bit from the context states and its count from
+       a register one edge older, so a read at the edge where the last
+       context freed returned 0x101, about one read in 300.
+     - minor
+     - The count is formed from the context states directly, so both
+       fields describe the same cycle, and the interface gives that cycle
+       in read edges.
+     - ``csr`` run (STATUS read back to back while the last packets drain,
+       100 trials, both ``cfg_clk`` phases); fails on the RTL of release
+       1.0 with 0x101
+     - passes: 994 reads, idle bit set exactly when the count is 0
+   * - B17
+     - The shift mode held ``scan_en`` at 1 and the func mode at 0, so no
+       path from ``scan_en`` to the scan flip-flops' and clock gates'
+       ``SE`` pins was timed in any mode, and the timing models gave no
+       check on ``scan_en``.
+     - serious
+     - The shift mode leaves ``scan_en`` free, so those paths are timed at
+       10 ns with the chains; the flow repairs their hold with ``scan_en``
+       free as before. The integration notes say that the models describe
+       the func mode.
+     - Sign-off ``slack`` in the shift mode
+     - not run: no layout of the current RTL has reached sign-off (run 18)
+   * - B18
+     - The floorplan check judged the padding rule and the SRAM keep-outs
+       only on a legal placement, but CI ran it on the global placement,
+       where both printed SKIP and passed, and ``make signoff`` did not run
+       it. On a routed database it stopped at ``odb::getWireShapes``.
+     - serious
+     - The check runs on routed and final databases, and ``make signoff``
+       runs its padding and keep-out items on the final database.
+     - ``make signoff`` (own check on the final database); a planted
+       padding fault must fail it
+     - not run on a final database of the current RTL (run 18)
+   * - B19
+     - 32- to 48-byte records over 20 to 32 slots: 32-byte records over 24
+       slots reach 18.24 B/cycle in, 40-byte over 24 slots 21.38, 48-byte
+       over 24 slots 23.70 out. Packets close on demand in bursts that
+       egress drains while the ports wait.
+     - serious
+     - None yet. The bench holds every single-size stream of 32 to 256
+       bytes over 1 to 32 slots and the mixed workload over 12 to 32 slots
+       to 25 B/cycle, and each known miss to its listed figure. The cause
+       is the close rule, as in row B5.
+     - ``single``, ``demand`` and ``workload`` runs (48 windows)
+     - misses: six streams at the bench's draws and three more at other
+       draws, listed as pending

@@ -439,9 +439,9 @@ listed in the targets table of the README.
 They stay below the target because there are more live slots than the 24
 contexts, so nearly every packet of the stream is closed on demand after
 three or four records. In the bench's ``demand`` run, window ``allslots32``
-(2,000 edges after 500 edges of warm-up, at the seed that the sign-off
-uses), the block takes 21.65 payload bytes per cycle in and sends 21.59 out,
-with 3.10 records a packet. The close rule, not the contexts, the header or
+(2,000 edges after 500 edges of warm-up, with the records that the bench
+draws for that window), the block takes 22.03 payload bytes per cycle in and
+sends 22.22 out, with 3.36 records a packet. The close rule, not the contexts, the header or
 egress, sets this figure: with an ideal fit stage the same close on demand
 carries 22.2 bytes a cycle, while a close paced by egress would carry 27.3
 (run 14). The limit is derived in :doc:`plan` (Throughput).

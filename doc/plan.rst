@@ -302,18 +302,20 @@ until its last row is read, so ``K <= 23`` while egress sends.
 
 With ``mu = 0`` this would give ``N <= 32 / 9 = 3.56`` and at most 24.98
 bytes a cycle at egress, but records do join. In the bench's ``demand`` run
-(window ``allslots32``, the seed that the sign-off uses) the block takes
-21.65 bytes a cycle in and sends 21.59 out with 3.10 records a packet. Under
-Verilator seeds 2 to 12 (``+verilator+seed+2`` and so on) the same run takes
-21.60 to 22.83 bytes a cycle in at 3.22 to 3.96 records a packet. Three of
-those seeds pack more than 3.56 records a packet, which at ``K <= 23`` needs
-``mu > 0`` (``mu >= 10%`` at 3.96). At 3.10 records a packet egress could
-carry 24.2 bytes a cycle, and it sends a beat in 89% of the cycles
-(21.59 / 32 x 4.10 / 3.10), so it does not hold the stream back.
+(window ``allslots32``, whose records the bench draws from a generator
+seeded by the window's name) the block takes 22.03 bytes a cycle in and
+sends 22.22 out with 3.36 records a packet. With the records drawn by the
+simulator's own generator instead, at Verilator seeds 1 to 12
+(``+verilator+seed+1`` and so on), the same stream takes 21.60 to 22.83
+bytes a cycle in at 3.10 to 3.96 records a packet. Three of those seeds
+pack more than 3.56 records a packet, which at ``K <= 23`` needs ``mu > 0``
+(``mu >= 10%`` at 3.96). At 3.36 records a packet egress could carry 24.7
+bytes a cycle, and it sends a beat in 90% of the cycles
+(22.22 / 32 x 4.36 / 3.36), so it does not hold the stream back.
 
-The fit stage does. At 21.65 bytes a cycle it places 0.68 records a cycle,
-so if it decides in every cycle, 0.32 decisions a cycle place nothing, which
-is ``phi = 1.48`` a packet. One of them is the close. The other 0.48 place
+The fit stage does. At 22.03 bytes a cycle it places 0.69 records a cycle,
+so if it decides in every cycle, 0.31 decisions a cycle place nothing, which
+is ``phi = 1.52`` a packet. One of them is the close. The other 0.52 place
 nothing and close nothing: a freed context clears the wait of every waiting
 source, all of them try again, one takes the context and the others fail
 once more, and a record whose close is held back fails without one. Over the
@@ -328,7 +330,7 @@ opened by another waiting record let ``N`` pass 3.57. The decisions that
 place nothing do: 25 bytes a cycle needs ``phi <= 0.28N``, which is 0.87 to
 1.11 at 3.10 to 3.96 records a packet. Below 3.57 records a packet that is
 less than the close alone, and at 3.96 it leaves about one more failed
-decision in nine packets, against 0.48 a packet in the sign-off run.
+decision in nine packets, against 0.52 a packet in the bench's window.
 
 An idealized fit stage shows that the failed decisions are not what holds
 the stream (run 14, ``make bound``). It places a record in every cycle in
