@@ -190,3 +190,13 @@ means the stage was not reached or the figure was not measured.
        and ``routing`` pass
      - 12,054 (sign-off cell area)
      - :doc:`17_release`
+   * - 18
+     - layout of the current RTL (commit ``28ce558``) from an empty build
+       folder; global route reached, later stages in progress
+     - -6.2 (global route)
+     - -0.078
+     - +0.8 (FF, global route)
+     - none
+     - -
+     - 11,810 (detailed placement)
+     - :doc:`18_layout`

@@ -27,48 +27,69 @@ Sign-off of release 1.0 (run 17, commit `2edf8f6`, `runs/17_release.rst`):
 
     SIGNOFF PASS nesol_mce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Setup is +6.2 ps at SS, hold +2.4 ps at FF and +4.6 ps at SS; the clock-pin slew at TT is 56.9 ps at worst against 60 ps; no pin is over the slew limit; IR drop is 1.12% on the worst rail; and DRC, LVS and routing pass. Every own script passes on run 17: core clock skew 59.6 ps at SS, trunk wire on M6 and M7 95.5%, idle power 11.1%, reserved tracks empty, SLVT 1.3%, the scan flush, the four-state reset and the read-back of every hand-off view. The all-slot 32-byte stream stays under its target (22.1
-B/cycle against 25): the close rule sets it (run 14), and a close paced by
-egress, tried in a copy of the RTL, reached 26.2 but is not adopted (run
-15). Every own check has been seen to fail on a planted defect (run 13,
+Setup is +6.2 ps at SS, hold +2.4 ps at FF and +4.6 ps at SS; the clock-pin slew at TT is 56.9 ps at worst against 60 ps; no pin is over the slew limit; IR drop is 1.12% on the worst rail; and DRC, LVS and routing pass. Every own script passes on run 17: core clock skew 59.6 ps at SS, trunk wire on M6 and M7 95.5%, idle power 11.1%, reserved tracks empty, SLVT 1.3%, the scan flush, the four-state reset and the read-back of every hand-off view. Every own check has been seen to fail on a planted defect (run 13,
 `make check-faults`). `runs/` records what was run.
+
+**The current commit is not signed off.** Since release 1.0 the arbiter
+grants the sources owed to closed packets oldest close first (commit
+`a04ff54`), STATUS takes its count and idle bit from the same cycle
+(`e13624a`), the shift constraints time `scan_en` (`28ce558`), and
+`make signoff` judges the padding and keep-out rules on the final database.
+Bench, coverage and mutants pass on this RTL, but no layout of it has
+reached sign-off: run 18 (`runs/18_layout.rst`) is its layout run. Nine
+streams of 32- to 48-byte records over 20 to 32 slots stay under 25 B/cycle
+and are listed in `signoff/pending` (table below); the close rule sets them
+(runs 14 and 15).
 
 RTL freeze: the RTL of commit `d875c27` was frozen, with bench, coverage and
 mutants passing on it, and the core outline for 52% of its netlist fixed
 at 232.848 x 157.680 um (die 237.168 x 162.000 um). Since then an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. One change went in after the freeze, commit `0ef37b9`: closes
+its commit. Three changes went in after the freeze. Commit `0ef37b9`: closes
 on demand are held back while enough closed packets drain (the bench's
 all-slot 32-byte stream, 18.0 to 22.1 B/cycle, and the workload, 27.2 to
 29.8 B/cycle in), and a kit AND gate opened by the unit's running flag on
-every ingress data bit (idle power, 21.0% to 11.0%). Bench, coverage and
-mutants pass on it (`signoff run --only lock,design,bench,coverage,mutants`).
+every ingress data bit (idle power, 21.0% to 11.0%). Commit `a04ff54`: the
+urgent sources are granted oldest close first, and an early `tlast` beat
+carries zero words (a burst from every port left one packet 18 cycles after
+its start event, against 16). Commit `e13624a`: STATUS could read 0x101 at
+the edge where the last context freed. Bench, coverage and mutants pass on
+each (`signoff run --only lock,design,bench,coverage,mutants`).
 
 ## Targets
 
-Measured on run 17, the release run (commit `2edf8f6`, RTL of commit
-`0ef37b9`), unless the run column says otherwise.
+Bench, coverage and mutant figures are measured on the current RTL. Layout
+figures are those of run 17, the release run of release 1.0 (commit
+`2edf8f6`, RTL of commit `0ef37b9`), and have not been measured on the
+current RTL.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Payload in, workload | at least 25 B/cycle | 29.84 | bench `workload` |
-| Payload out, workload | at least 25 B/cycle | 29.40 | bench `workload` |
-| Close-to-egress latency | at most 16 cycles | 11 (workload), 14 worst over all runs | bench |
-| 40 / 48 / 72-byte streams, out | at least 25 B/cycle | 30.67 / 31.45 / 31.20 | bench `single` |
-| 32-byte records, all sources, all 32 slots | at least 25 B/cycle | 22.08 in, 22.39 out (misses; the close rule sets it, run 14) | bench `demand`, window `allslots32` |
+| Payload in, workload | at least 25 B/cycle | 29.65 | bench `workload` |
+| Payload out, workload | at least 25 B/cycle | 29.47 | bench `workload` |
+| Close-to-egress latency | at most 16 cycles | 11 (workload), 15 worst over 102 packets after bursts from every port, 13 for the directed burst | bench `latency` |
+| Single-size streams, 32 to 256 bytes over 1 to 32 slots, and the mixed workload over 12 to 32 slots | at least 25 B/cycle in and out | 42 of 48 windows pass at the bench's draws (least 25.56 in, 26.01 out, 40-byte records over 28 slots) | bench `single`, `demand`, `workload` |
+| 32-byte records over 24 slots | at least 25 B/cycle | 18.24 in, 19.65 out (misses, pending) | bench `single`, window `size32_slots24` |
+| 32-byte records over 28 slots | at least 25 B/cycle | 22.94 in, 22.74 out (misses, pending) | bench `single`, window `size32_slots28` |
+| 32-byte records over all 32 slots | at least 25 B/cycle | 22.03 in, 22.22 out (misses, pending) | bench `demand`, window `allslots32` |
+| 40-byte records over 24 slots | at least 25 B/cycle | 21.38 in, 21.08 out (misses, pending) | bench `single`, window `size40_slots24` |
+| 40-byte records over all 32 slots | at least 25 B/cycle | 23.72 in, 23.93 out (misses, pending) | bench `single`, window `size40_slots32` |
+| 48-byte records over 24 slots | at least 25 B/cycle | 25.98 in, 23.70 out (misses, pending) | bench `single`, window `size48_slots24` |
+| 32-byte over 20 slots, 40-byte over 20 and 28 slots, other draws | at least 25 B/cycle | down to 20.64 in, 21.51 out (32 bytes, 20 slots); pass at the bench's draws (misses, pending) | bench with `+seed=1` to `6` |
 | Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 76,136 at synthesis, 85,917 final | sign-off `size` |
 | Core clock | 1.0 GHz at SS | setup +6.2 ps (SS); hold +4.6 ps (SS), +2.4 ps (FF); extracted, sign-off | sign-off `slack` |
 | Slew and capacitance | 320 ps, Liberty | 0 pins over (run 16: 38 pins of one net, up to 344 ps), sign-off `electrical` | sign-off |
 | Clock slew at register pins | 60 ps at TT | 56.9 ps at worst, sign-off `clocks` | sign-off |
-| Utilization at the floorplan | 52% | 52.47% | `make check-floorplan` in CI at `2edf8f6` |
+| Utilization at the floorplan | 52% | 52.61% (current RTL, run 18) | `floorplan.rpt` |
 | Static IR drop per rail | 2.5% | 1.12% worst rail at 75.1 mW, sign-off `ir` | sign-off |
-| Coverage, lines and branches | 90% | 99.8% and 99.4% | sign-off `coverage` |
+| Coverage, lines and branches | 90% | 100% (931 of 931) and 99.7% (354 of 355) | sign-off `coverage` |
 | Mutants caught, general and control | 85% and 70% | 86.7% (26 of 30) and 100% (20 of 20) | sign-off `mutants` |
 | SLVT share | at most 35% of cells | 1.3% of 85,917 | `make check-slvt` |
 | Idle standard-cell power | at most 15% of full load | 11.1% (4.312 of 38.799 mW) (typical, extracted) | `make check-idle-power` |
 | Clock trunk wire on M6 and M7 | at least 95% | 95.5% of 6,069.0 um on 147 trunk nets | `make check-trunk` |
 | Core clock skew | at most 80 ps | 59.6 ps (SS), 45.7 ps (FF), extracted | `make check-skew` |
 | Reserved M6 and M7 tracks | empty | empty, 113,082 shapes checked | `make check-reserved` |
+| Padding of flops, clock gates and cells with five or more signal pins; SRAM keep-outs | one site each side; no cell | not judged on any final database yet (release 1.0 checked only the global placement, where both items were skipped) | `make check-floorplan` within `make signoff` |
 | Scan shift | 16 chains flush | passes, 16 chains, 12,479 flops, 3,320 shift cycles | `make check-scan` |
 | Control outputs after reset | never unknown | passes (Icarus, four-state) | `make check-reset` |
 | Hand-off views read back | every view | passes: flat timing in both modes at three corners, abstract and models in a top, GDS | `make handoff` |
@@ -96,7 +117,7 @@ signoff/nesol_mce.toml --release`, run once on that build, ends:
 
     SIGNOFF PASS nesol_mce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-**Release 1.0 is signed off**: the sign-off passes with the release bars, and every own script passes on the same build. One target of the specification stays open in `signoff/pending`, the all-slot 32-byte stream, at 22.1 B/cycle in and 22.4 out against 25: the close rule sets it (run 14), and a close paced by egress reached 26.2 in a copy of the RTL but failed the mutant bar and the frozen outline's utilization (run 15). The `--release` run did not fail on that row. `make views` and `make handoff` ran on run 17's final database within `make signoff` and once more after it, every read-back passed, and the hand-off manifest names run 17 and commit `2edf8f6`.
+**Release 1.0 is signed off**: the sign-off passes with the release bars, and every own script passes on the same build. One target of the specification stayed open in that release, the all-slot 32-byte stream, at 22.08 B/cycle in and 22.39 out against 25 in the `demand` run's window `allslots32` (2,000 cycles after 500 of warm-up, the sign-off seed, RTL of `0ef37b9`): the close rule sets it (run 14), and a close paced by egress reached 26.2 in a copy of the RTL but failed the mutant bar and the frozen outline's utilization (run 15). The `--release` run did not fail on that row. `make views` and `make handoff` ran on run 17's final database within `make signoff` and once more after it, every read-back passed, and the hand-off manifest names run 17 and commit `2edf8f6`.
 
 ## Layout of the repository
 
