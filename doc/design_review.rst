@@ -500,10 +500,13 @@ runs in ``runs/``.
        over 24 slots 23.70 out. Packets close on demand in bursts that
        egress drains while the ports wait.
      - serious
-     - None yet. The bench holds every single-size stream of 32 to 256
-       bytes over 1 to 32 slots and the mixed workload over 12 to 32 slots
-       to 25 B/cycle, and each known miss to its listed figure. The cause
-       is the close rule, as in row B5.
+     - None in the design yet. The bench holds every single-size stream of
+       32 to 256 bytes over 1 to 32 slots and the mixed workload over 12 to
+       32 slots to 25 B/cycle, and each known miss to its listed figure.
+       The cause is the close rule, as in row B5. A close paced by egress
+       lifts every window to 25.76 or more in a copy of the RTL, but
+       changes the interface's close on demand and does not fit the frozen
+       outline (run 19).
      - ``single``, ``demand`` and ``workload`` runs (48 windows)
      - misses: six streams at the bench's draws and three more at other
        draws, listed as pending

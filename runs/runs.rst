@@ -200,3 +200,14 @@ means the stage was not reached or the figure was not measured.
      - -
      - 11,810 (detailed placement)
      - :doc:`18_layout`
+   * - 19
+     - bench only: run 15's close paced by egress ported onto the current
+       RTL; every window at or above 25.76 B/cycle, 8 ``demand`` cases fail,
+       about 53.8% utilization
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,409 (synthesis)
+     - :doc:`19_close_policy_windows`
