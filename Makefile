@@ -11,7 +11,7 @@ TMPDIR = /tmp
 
 include flow/config.mk
 
-unexport cell_libs flow_libs stamp run_stage
+unexport cell_libs flow_libs stamp run_stage floorplan_check
 
 STAMP_DIR = $(BUILD_DIR)/stamps
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
@@ -248,8 +248,16 @@ ci-checks: $(PLACE_DB)
 	@status=0; CHECK_ODB=$(PLACE_DB) $(OPENROAD) scripts/ci_checks.tcl > $(LOG_DIR)/ci_checks.log 2>&1 || status=$$?; \
 	grep -h "^CI " $(LOG_DIR)/ci_checks.log || tail -30 $(LOG_DIR)/ci_checks.log; exit $$status
 
+# Cells of the global placement are not legal yet, so there the padding and
+# the keep-outs are left to the later databases. Every other database must
+# be legal. The log's failed and skipped items are shown with its verdict.
+CHECK_PLACEMENT = $(if $(filter $(abspath $(PLACE_DB)),$(abspath $(CHECK_ODB))),global,legal)
+floorplan_check = @mkdir -p $(LOG_DIR); status=0; \
+	CHECK_ODB=$(1) CHECK_PLACEMENT=$(2) $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/$(3).log 2>&1 || status=$$?; \
+	grep -hE '^(FAIL|SKIP) ' $(LOG_DIR)/$(3).log || true; tail -1 $(LOG_DIR)/$(3).log; exit $$status
+
 check-floorplan: $(CHECK_ODB) | $(PLACE_DB) $(FLOORPLAN_DB)
-	$(call run_stage,scripts/check_floorplan.tcl,check_floorplan)
+	$(call floorplan_check,$(CHECK_ODB),$(CHECK_PLACEMENT),check_floorplan)
 
 check-skew:
 	$(call run_stage,scripts/clock_skew.tcl,check_skew)

@@ -1,4 +1,4 @@
-# Floorplan and scan checks on the placed design
+# Floorplan, placement and scan checks on a placed, routed or final database
 source flow/common.tcl
 source flow/rules.tcl
 source flow/scan.tcl
@@ -172,17 +172,39 @@ foreach inst $srams {
 }
 result $pin_ok sram_pins [expr {$pin_ok ? "every signal pin on the channel side and on an M4 track" : $pin_detail}]
 
-# Placement is legal once every cell sits on the site grid; before that,
-# global placement may still overlap a keep-out by part of a cell
+# Legal placement
+# A cell is legal on the site grid inside a row. Global placement
+# (CHECK_PLACEMENT=global) is not legal yet, and there padding and the
+# keep-outs wait for legalization. Any other database must be legal, and
+# every item is judged on it.
+set global_placement [expr {$::env(CHECK_PLACEMENT) eq "global"}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  lappend row_spans([$row_box yMin]) [list [$row_box xMin] [$row_box xMax]]
+}
 set illegal 0
+set example ""
 foreach inst $cells {
-  lassign [$inst getLocation] x y
-  if {($x - [$core xMin]) % $site_width != 0} {
+  set box [$inst getBBox]
+  set in_row 0
+  if {[info exists row_spans([$box yMin])]} {
+    foreach span $row_spans([$box yMin]) {
+      if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+        set in_row 1
+      }
+    }
+  }
+  if {!$in_row || ([$box xMin] - [$core xMin]) % $site_width != 0} {
     incr illegal
+    set example [$inst getName]
   }
 }
 set legal [expr {$illegal == 0}]
+set judged [expr {$legal || !$global_placement}]
+if {!$global_placement} {
+  result $legal placement_legal "$illegal of [llength $cells] cells off the site grid or outside a row $example"
+}
 
 # Keep-outs: no row, and once legal no standard cell, within the halo of
 # an SRAM
@@ -202,7 +224,7 @@ foreach sram $srams {
       incr rows_in
     }
   }
-  if {!$legal} {
+  if {!$judged} {
     continue
   }
   foreach inst $cells {
@@ -214,10 +236,10 @@ foreach sram $srams {
   }
 }
 result [expr {$rows_in == 0}] keep_out_rows "$rows_in rows within $::env(SRAM_HALO) um of an SRAM"
-if {$legal} {
-  result [expr {$intruders == 0}] keep_out_cells "$intruders cells within $::env(SRAM_HALO) um of an SRAM $example"
+if {$judged} {
+  result [expr {$intruders == 0}] keep_out_cells "[llength $cells] cells, $intruders within $::env(SRAM_HALO) um of an SRAM $example"
 } else {
-  puts "SKIP keep_out_cells: placement not legalized yet"
+  puts "SKIP keep_out_cells: global placement, $illegal cells not legal yet"
 }
 
 # Pin sides
@@ -435,7 +457,13 @@ foreach layer_name $::reserved_track_layers {
   result [expr {$clashes == 0}] grid_clear_$layer_name "$clashes supply shapes on reserved $layer_name tracks"
 }
 
+# Signal wires: each segment by its layer, each via by its top layer
+set signal_shapes 0
 set signal_high 0
+set routed_nets 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -444,46 +472,69 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [odb::getWireShapes $wire] {
-    if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-      incr signal_high
+  incr routed_nets
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      incr signal_shapes
+      if {[$layer getRoutingLevel] > 7} {
+        incr signal_high
+      }
     }
   }
 }
-result [expr {$signal_high == 0}] signal_wire_layers "$signal_high signal wire shapes above M7"
+result [expr {$signal_high == 0}] signal_wire_layers \
+  "$signal_high of $signal_shapes signal wire shapes above M7, on $routed_nets routed nets"
 
-# Padding, once the cells are legal: no flop, clock gate or five-pin cell
-# has a neighbour closer than one site on either side
+# Padding: no flop, clock gate or five-pin cell has a neighbour closer
+# than one site on either side. Filler may stand in the padding.
 set padded [padded_masters]
 foreach name $padded {
   set is_padded($name) 1
 }
 set by_row [dict create]
+set padded_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
     continue
   }
-  lassign [$inst getLocation] x y
-  dict lappend by_row $y [list $x [expr {$x + [$master getWidth]}] [info exists is_padded([$master getName])] [$inst getName]]
+  set box [$inst getBBox]
+  set padded_cell [info exists is_padded([$master getName])]
+  incr padded_cells $padded_cell
+  dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $padded_cell [$inst getName]]
 }
-if {!$legal} {
-  puts "SKIP padding: $illegal cells off the site grid, placement not legalized yet"
+if {!$judged} {
+  puts "SKIP padding: global placement, $illegal cells not legal yet"
 } else {
   set close 0
-  set example ""
+  set examples {}
   dict for {y row} $by_row {
     set row [lsort -integer -index 0 $row]
     for {set i 1} {$i < [llength $row]} {incr i} {
       lassign [lindex $row [expr {$i - 1}]] left_x0 left_x1 left_padded left_name
       lassign [lindex $row $i] right_x0 right_x1 right_padded right_name
-      if {($left_padded || $right_padded) && $right_x0 - $left_x1 < $site_width} {
+      set gap [expr {$right_x0 - $left_x1}]
+      if {($left_padded || $right_padded) && $gap < $site_width} {
         incr close
-        set example "$left_name $right_name"
+        if {[llength $examples] < 5} {
+          lappend examples "$left_name | $right_name ([um $gap] um at y [um $y])"
+        }
       }
     }
   }
-  result [expr {$close == 0}] padding "$close padded cells with a neighbour closer than one site $example"
+  result [expr {$close == 0 && $padded_cells > 0}] padding \
+    "$padded_cells padded cells checked, $close neighbour pairs closer than one site ([um $site_width] um)[join [linsert $examples 0 {}] {, }]"
 }
 
 # Scan chains
