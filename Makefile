@@ -35,7 +35,7 @@ VIEW_FILES   = $(VIEW_SEQ_LIBS) $(SRAM_POWER_LIB)
 FLOW_FILES = flow/common.tcl flow/rules.tcl flow/scan.tcl $(wildcard constraints/*.sdc) $(STAMP_DIR)/kit-views
 
 .PHONY: all synth kit-views floorplan pdn place dplace early-ir cts cts-repair groute route eco final \
-        check-floorplan check-skew check-trunk check-reserved check-slvt check-scan check-reset check-idle-power check-views check-faults views handoff power-sources picture bound ci-checks ci-flow ci \
+        check-floorplan check-floorplan-final check-skew check-trunk check-reserved check-slvt check-scan check-reset check-idle-power check-views check-faults views handoff power-sources picture bound ci-checks ci-flow ci \
         early signoff clean run-tcl FORCE
 
 all: dplace
@@ -238,6 +238,7 @@ early-ir: $(REPORT_DIR)/early_ir.rpt
 # These run every time they are asked for, on the database named by their
 # variable. They build nothing, so a missing input fails the check.
 CHECK_ODB    ?= $(PLACE_DB)
+FINAL_CHECK_ODB ?= $(FINAL_DB)
 SKEW_ODB     ?= $(FINAL_DB)
 SKEW_SPEF_DIR ?= $(BUILD_DIR)/final
 TRUNK_ODB    ?= $(FINAL_DB)
@@ -258,6 +259,11 @@ floorplan_check = @mkdir -p $(LOG_DIR); status=0; \
 
 check-floorplan: $(CHECK_ODB) | $(PLACE_DB) $(FLOORPLAN_DB)
 	$(call floorplan_check,$(CHECK_ODB),$(CHECK_PLACEMENT),check_floorplan)
+
+# The same checks on the final database, after the ECO and the final hold
+# buffers, with every item judged
+check-floorplan-final:
+	$(call floorplan_check,$(FINAL_CHECK_ODB),legal,check_floorplan_final)
 
 check-skew:
 	$(call run_stage,scripts/clock_skew.tcl,check_skew)
@@ -361,7 +367,7 @@ ci:
 # Sign-off and the project's own checks of the targets that it does not
 # measure. The own checks run one after another beside the sign-off, every
 # check runs, and the target fails if any of them failed.
-OWN_CHECKS    = check-skew check-trunk check-reserved check-slvt check-idle-power check-scan check-reset check-views
+OWN_CHECKS    = check-floorplan-final check-skew check-trunk check-reserved check-slvt check-idle-power check-scan check-reset check-views
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 

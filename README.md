@@ -139,8 +139,9 @@ The project needs the machine's `signoff` command (the sign-off: only
 Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` checks that they are there.
 The project's own scripts measure only what the sign-off does not: clock
-skew, trunk layers, reserved tracks, SLVT share, idle power, the scan flush
-and the four-state reset simulation, and they read back the hand-off views
+skew, trunk layers, reserved tracks, cell padding and the SRAM keep-outs
+on the final database, SLVT share, idle power, the scan flush and the
+four-state reset simulation, and they read back the hand-off views
 (`make signoff` runs them all beside the sign-off).
 
 ## Use
