@@ -307,12 +307,15 @@ check-idle-power:
 # The copies go to FAULT_DIR, hard-linked where they are unchanged, and
 # FAULT_CHECKS picks some of the checks. FAULT_VIEWS_DEFECT spoils the
 # abstract (abstract-pin), the shift constraints (shift-clock) or the GDS
-# (gds-layer), one for each read-back script. It takes about half an hour
-# at 4 threads and is not part of CI.
-FAULT_BUILD_DIR    ?= $(BUILD_DIR)
-FAULT_DIR          ?= $(BUILD_DIR)/faults
-FAULT_CHECKS       ?=
-FAULT_VIEWS_DEFECT ?= abstract-pin
+# (gds-layer), one for each read-back script. FAULT_FLOORPLAN_DEFECT
+# breaks the padding (padding) or puts a buffer in an SRAM keep-out
+# (keep-out) on the final database. It takes about half an hour at 4
+# threads and is not part of CI.
+FAULT_BUILD_DIR        ?= $(BUILD_DIR)
+FAULT_DIR              ?= $(BUILD_DIR)/faults
+FAULT_CHECKS           ?=
+FAULT_VIEWS_DEFECT     ?= abstract-pin
+FAULT_FLOORPLAN_DEFECT ?= padding
 
 check-faults:
 	@mkdir -p $(FAULT_DIR)

@@ -141,6 +141,90 @@ switch $defect {
     puts "PLANTED SRAM [$victim getName] moved 2.16 um west"
   }
 
+  padding {
+    # The first padded cell, row by row from the south-west, that stands
+    # exactly one site from a cell on its west, moved west to abut it. The
+    # filler in the gap is removed.
+    foreach name [padded_masters] {
+      set is_padded($name) 1
+    }
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock]} {
+        dict lappend rows [[$inst getBBox] yMin] $inst
+      }
+    }
+    set victim ""
+    foreach y [lsort -integer [dict keys $rows]] {
+      set cells {}
+      set fillers {}
+      foreach inst [dict get $rows $y] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+          lappend fillers $inst
+        } else {
+          lappend cells [list [[$inst getBBox] xMin] $inst]
+        }
+      }
+      set cells [lsort -integer -index 0 $cells]
+      for {set i 1} {$i < [llength $cells] && $victim eq ""} {incr i} {
+        set left [lindex $cells [expr {$i - 1}] 1]
+        set right [lindex $cells $i 1]
+        if {[info exists is_padded([[$right getMaster] getName])] && [$right getPlacementStatus] eq "PLACED"
+            && [[$right getBBox] xMin] - [[$left getBBox] xMax] == $site_width} {
+          set victim $right
+          set neighbour $left
+          set row_fillers $fillers
+        }
+      }
+      if {$victim ne ""} {
+        break
+      }
+    }
+    if {$victim eq ""} {
+      error "no padded cell one site from its neighbour"
+    }
+    lassign [$victim getLocation] x y
+    $victim setLocation [expr {$x - $site_width}] $y
+    set box [$victim getBBox]
+    set removed 0
+    foreach filler $row_fillers {
+      set filler_box [$filler getBBox]
+      if {[$filler_box xMax] > [$box xMin] && [$filler_box xMin] < [$box xMax]} {
+        odb::dbInst_destroy $filler
+        incr removed
+      }
+    }
+    puts [format "PLANTED %s (%s) moved %.3f um west to abut %s, %d filler cells removed" \
+      [$victim getName] [[$victim getMaster] getName] [expr {double($site_width) / $dbu}] [$neighbour getName] $removed]
+  }
+
+  keep-out {
+    # The first placed buffer moved into the keep-out west of the SRAM of
+    # bank 0, lane 0, half the halo from its edge
+    set sram [$block findInst {u_payload_buffer.gen_bank\[0\].gen_lane\[0\].u_sram.u_ram}]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set core [$block getCoreArea]
+    set victim ""
+    foreach inst [$block getInsts] {
+      if {[master_kind [[$inst getMaster] getName]] eq "buffer" && [$inst getPlacementStatus] eq "PLACED"} {
+        set victim $inst
+        break
+      }
+    }
+    set sram_box [$sram getBBox]
+    set x [expr {[$sram_box xMin] - round($::env(SRAM_HALO) * $dbu / 2) - [[$victim getMaster] getWidth]}]
+    set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set y [expr {[$sram_box yMin] + $row_height}]
+    set y [expr {$y - ($y - [$core yMin]) % $row_height}]
+    $victim setLocation $x $y
+    puts [format "PLANTED %s (%s) moved to (%.3f, %.3f) um, %.3f um west of %s" \
+      [$victim getName] [[$victim getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      [expr {double([$sram_box xMin] - [[$victim getBBox] xMax]) / $dbu}] [$sram getName]]
+  }
+
   default {
     error "unknown defect $defect"
   }

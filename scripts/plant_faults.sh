@@ -13,7 +13,7 @@ repo=$(cd "$(dirname "$0")/.." && pwd)
 good=$(realpath -m "$1")
 faults=$(realpath -m "$2")
 shift 2
-all_checks="check-trunk check-reserved check-skew check-slvt check-floorplan check-reset check-scan check-idle-power check-views"
+all_checks="check-trunk check-reserved check-skew check-slvt check-floorplan check-floorplan-final check-reset check-scan check-idle-power check-views"
 checks=${*:-$all_checks}
 threads=${THREADS:-4}
 design=nesol_mce
@@ -196,6 +196,53 @@ floorplan() {
   fi
 }
 
+# Floorplan check on the final database. FAULT_FLOORPLAN_DEFECT picks the
+# item: padding (a padded cell abuts its neighbour) or keep-out (a buffer
+# in an SRAM's halo).
+floorplan_final() {
+  local defect=${FAULT_FLOORPLAN_DEFECT:-padding}
+  local report=$faults/check-floorplan-final.report
+  local copy=$faults/check-floorplan-final
+  rm -rf "$copy"
+  echo "check-floorplan-final ($defect)" > "$report"
+  local fail
+  case $defect in
+    padding) fail='^FAIL padding: ' ;;
+    keep-out) fail='^FAIL keep_out_cells: ' ;;
+    *) judge "$report" "NOT SEEN TO FAIL: no floorplan defect $defect"; return ;;
+  esac
+  local label
+  for label in good planted; do
+    if ! link "$copy/$label" "$good/2_floorplan.odb" >> "$report" || ! link "$copy/$label/scan" "$good/scan/chains.txt" >> "$report" \
+       || ! views "$copy/$label" >> "$report"; then
+      judge "$report" "NOT SEEN TO FAIL: the good build has no copy of the inputs"
+      return
+    fi
+  done
+  if ! link "$copy/good/final" "$good/final/$design.odb" >> "$report"; then
+    judge "$report" "NOT SEEN TO FAIL: the good build has no final database"
+    return
+  fi
+  mkdir -p "$copy/planted/final"
+  if ! (cd "$repo" && make run-tcl TCL=scripts/plant_database.tcl BUILD_DIR="$copy/planted" THREADS=$threads_here \
+        PLANT_DEFECT=$defect PLANT_INPUT="$good/final/$design.odb" PLANT_OUTPUT="$copy/planted/final/$design.odb") \
+        > "$copy/plant.log" 2>&1; then
+    judge "$report" "NOT SEEN TO FAIL: the defect could not be planted, see $copy/plant.log"
+    return
+  fi
+  grep -m 1 "^PLANTED" "$copy/plant.log" | sed 's/^PLANTED /  planted: /' >> "$report"
+  local status=0
+  run_check "$report" good pass '^check_floorplan: every check passed' "$copy/good/logs/check_floorplan_final.log" \
+    check-floorplan-final BUILD_DIR="$copy/good" FINAL_CHECK_ODB="$copy/good/final/$design.odb" THREADS=$threads_here || status=1
+  run_check "$report" planted fail "$fail" "$copy/planted/logs/check_floorplan_final.log" \
+    check-floorplan-final BUILD_DIR="$copy/planted" FINAL_CHECK_ODB="$copy/planted/final/$design.odb" THREADS=$threads_here || status=1
+  if [[ $status -eq 0 ]]; then
+    judge "$report" "caught: passes on the good copy, fails on the planted one"
+  else
+    judge "$report" "NOT SEEN TO FAIL, or the good copy does not pass"
+  fi
+}
+
 # Netlist defects
 # Usage: netlist_check TARGET DEFECT VARIABLE LOG PASS FAIL WITH_GOOD FILES
 # [MAKE_ARGUMENTS...], where FILES are other files of final/ that the check
@@ -329,7 +376,7 @@ views_check() {
 # run in two lanes of about equal length: one thread for the first lane,
 # the rest for the second.
 declare -A runner=([check-trunk]=trunk [check-reserved]=reserved [check-skew]=skew [check-slvt]=slvt
-  [check-floorplan]=floorplan [check-reset]=reset [check-scan]=scan [check-idle-power]=idle_power
+  [check-floorplan]=floorplan [check-floorplan-final]=floorplan_final [check-reset]=reset [check-scan]=scan [check-idle-power]=idle_power
   [check-views]=views_check)
 for check in $checks; do
   if [[ -z ${runner[$check]:-} ]]; then
@@ -350,7 +397,7 @@ lane() {
     fi
   done
 }
-single="check-scan check-reset check-slvt check-floorplan check-trunk check-views"
+single="check-scan check-reset check-slvt check-floorplan check-floorplan-final check-trunk check-views"
 multiple="check-idle-power check-reserved check-skew"
 if [[ $threads -ge 2 ]]; then
   lane 1 $single &
