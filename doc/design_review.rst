@@ -493,7 +493,10 @@ runs in ``runs/``.
        runs its padding and keep-out items on the final database.
      - ``make signoff`` (own check on the final database); a planted
        padding fault must fail it
-     - not run on a final database of the current RTL (run 18)
+     - passes on run 18's databases from detailed placement to detailed
+       route (0 faults among 25,454 padded cells, no cell in a keep-out);
+       fails on a planted padding fault and a planted keep-out cell; not
+       run on a final database (run 18)
    * - B19
      - 32- to 48-byte records over 20 to 32 slots: 32-byte records over 24
        slots reach 18.24 B/cycle in, 40-byte over 24 slots 21.38, 48-byte

@@ -89,7 +89,7 @@ current RTL.
 | Clock trunk wire on M6 and M7 | at least 95% | 95.5% of 6,069.0 um on 147 trunk nets | `make check-trunk` |
 | Core clock skew | at most 80 ps | 59.6 ps (SS), 45.7 ps (FF), extracted | `make check-skew` |
 | Reserved M6 and M7 tracks | empty | empty, 113,082 shapes checked | `make check-reserved` |
-| Padding of flops, clock gates and cells with five or more signal pins; SRAM keep-outs | one site each side; no cell | not judged on any final database yet (release 1.0 checked only the global placement, where both items were skipped) | `make check-floorplan` within `make signoff` |
+| Padding of flops, clock gates and cells with five or more signal pins; SRAM keep-outs | one site each side; no cell | not judged on a final database yet; 0 faults among 25,454 padded cells and no cell in a keep-out on run 18's detailed placement, tree, global and detailed route (release 1.0 checked only the global placement, where both items were skipped) | `make check-floorplan-final` within `make signoff`; `make check-floorplan` |
 | Scan shift | 16 chains flush | passes, 16 chains, 12,479 flops, 3,320 shift cycles | `make check-scan` |
 | Control outputs after reset | never unknown | passes (Icarus, four-state) | `make check-reset` |
 | Hand-off views read back | every view | passes: flat timing in both modes at three corners, abstract and models in a top, GDS | `make handoff` |
