@@ -52,6 +52,9 @@ THREADS=14``); the content stamps held and make went on at the route stage.
    * - global route
      - 08:22:28
      - 23.0
+   * - detailed route (restarted at 14 threads at 08:26)
+     - 09:40:49
+     - 74.3
 
 Results so far
 --------------
@@ -89,8 +92,24 @@ check. Figures from each stage's report, SS setup and hold at both corners:
      - -6.2 (TNS -78.1)
      - +7.7 (SS), +0.8 (FF)
      - no overflow, 86,974 cells, 966 mm of wire
+   * - detailed route
+     - -
+     - -
+     - 0 router violations after the last iteration
+   * - ECO round 0, extracted
+     - -29.4
+     - -3.4 (SS), -4.9 (FF)
+     - before any ECO move; flavour swaps then read +5.3 ps
+   * - ECO round 1, extracted
+     - +4.6
+     - +5.2 (SS), -0.7 (FF)
+     - 415 cells inserted (hold buffers and one slew split of a 79-pin net
+       into five groups), 821 nets routed again; the route stopped once on
+       a pin without an access point (DRT-1231) and routed one more net
 
 Run 17 reached +6.2 ps setup after its ECO stage from a global route of the
-same kind, so the -6.2 ps here is within what the ECO stage has mended
-before. Detailed routing, the ECO and final stages, the views and the
-sign-off had not ended when this record was written.
+same kind. Here the first ECO round's extraction reads +4.6 ps setup at SS
+and -0.7 ps hold at FF, and the second round (61 cells, 119 nets) was
+routing when this record was written. The rest of the ECO stage, the final
+stage, the views, the own checks on the final database and the sign-off
+were not reached, so this RTL is not signed off.

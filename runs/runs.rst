@@ -192,12 +192,13 @@ means the stage was not reached or the figure was not measured.
      - :doc:`17_release`
    * - 18
      - layout of the current RTL (commit ``28ce558``) from an empty build
-       folder; global route reached, later stages in progress
-     - -6.2 (global route)
-     - -0.078
-     - +0.8 (FF, global route)
-     - none
+       folder; detailed route and the first ECO round reached, not signed
+       off
+     - +4.6 (extracted, ECO round 1)
      - -
+     - -0.7 (FF, extracted, ECO round 1)
+     - none
+     - 0 router violations at detailed route
      - 11,810 (detailed placement)
      - :doc:`18_layout`
    * - 19
