@@ -106,10 +106,17 @@ check. Figures from each stage's report, SS setup and hold at both corners:
      - 415 cells inserted (hold buffers and one slew split of a 79-pin net
        into five groups), 821 nets routed again; the route stopped once on
        a pin without an access point (DRT-1231) and routed one more net
+   * - ECO round 2, extracted
+     - +3.7
+     - +5.2 (SS), -0.7 (FF)
+     - 61 cells inserted, 119 nets routed again; 1,287 router violations
+       left for the final stage, which routes their nets again; flavour
+       swaps then read +5.5 ps
 
 Run 17 reached +6.2 ps setup after its ECO stage from a global route of the
-same kind. Here the first ECO round's extraction reads +4.6 ps setup at SS
-and -0.7 ps hold at FF, and the second round (61 cells, 119 nets) was
-routing when this record was written. The rest of the ECO stage, the final
-stage, the views, the own checks on the final database and the sign-off
-were not reached, so this RTL is not signed off.
+same kind. Here the second ECO round's extraction reads +3.7 ps setup at
+SS (+5.5 ps after its flavour swaps) and -0.7 ps hold at FF, which two
+rounds did not move. The final stage's hold touch-up buffers such endpoints
+(review row B12), but it was not reached. The rest of the ECO stage, the
+final stage, the views, the own checks on the final database and the
+sign-off were not run, so this RTL is not signed off.

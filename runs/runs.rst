@@ -192,11 +192,10 @@ means the stage was not reached or the figure was not measured.
      - :doc:`17_release`
    * - 18
      - layout of the current RTL (commit ``28ce558``) from an empty build
-       folder; detailed route and the first ECO round reached, not signed
-       off
-     - +4.6 (extracted, ECO round 1)
+       folder; detailed route and two ECO rounds reached, not signed off
+     - +3.7 (extracted, ECO round 2)
      - -
-     - -0.7 (FF, extracted, ECO round 1)
+     - -0.7 (FF, extracted, ECO round 2)
      - none
      - 0 router violations at detailed route
      - 11,810 (detailed placement)
