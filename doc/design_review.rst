@@ -482,7 +482,8 @@ runs in ``runs/``.
        free as before. The integration notes say that the models describe
        the func mode.
      - Sign-off ``slack`` in the shift mode
-     - not run: no layout of the current RTL has reached sign-off (run 18)
+     - passes (run 18): worst ``scan_en`` path, into an ingress register's
+       ``SE`` pin, 3.1 ns of slack at SS
    * - B18
      - The floorplan check judged the padding rule and the SRAM keep-outs
        only on a legal placement, but CI ran it on the global placement,
@@ -495,8 +496,8 @@ runs in ``runs/``.
        padding fault must fail it
      - passes on run 18's databases from detailed placement to detailed
        route (0 faults among 25,454 padded cells, no cell in a keep-out);
-       fails on a planted padding fault and a planted keep-out cell; not
-       run on a final database (run 18)
+       fails on a planted padding fault and a planted keep-out cell;
+       passes on run 18's final database within ``make signoff``
    * - B19
      - 32- to 48-byte records over 20 to 32 slots: 32-byte records over 24
        slots reach 18.24 B/cycle in, 40-byte over 24 slots 21.38, 48-byte

@@ -1,29 +1,38 @@
-Run 18: layout of the current RTL
-=================================
+Run 18: layout and sign-off of the current RTL
+==============================================
 
 This run lays out the RTL after release 1.0: the arbiter that grants the
 sources owed to closed packets oldest close first (commit ``a04ff54``), the
 STATUS fields taken from one cycle (``e13624a``) and the shift constraints
-that leave ``scan_en`` free (``28ce558``). It ran on a clean checkout of
-``28ce558`` beside the working checkout, with ``build/`` a link to an empty
-folder, as::
+that leave ``scan_en`` free (``28ce558``). It ran on a clean checkout
+beside the working checkout, with ``build/`` a link to an empty folder. The
+stages from synthesis to the ECO ran at ``28ce558`` as::
 
     make views THREADS=10
 
-Later commits change only the bench, the documents, ``signoff/pending``, the
-Makefile's ``signoff`` target and the project's own scripts, none of which
-is an input of a layout stage.
+and the final stage, the views and the sign-off at ``9978a0d``, whose inputs
+to every stage are those of ``28ce558`` (later commits change only the
+bench, the documents, ``signoff/pending``, the Makefile's ``signoff`` target
+and the project's own scripts), as::
+
+    make final THREADS=14
+    make signoff THREADS=4 SIGNOFF_JOBS=9 SIGNOFF_FLAGS=--record RUN=18
+
+The content stamps held across the change of commit, so make went on at
+the final stage.
 
 Wall time
 ---------
 
 This machine ran every stage about twice as long as run 17's (synthesis
 2.3 min against 1.2, global placement 25.7 against 12.3, detailed placement
-23.7 against 10.9). At that rate the flow takes about 5 h 30 min to the
-views and the sign-off about 2 h, so a clean rebuild and its sign-off do not
-fit in one working session here. We stopped make once, two minutes into
+23.7 against 10.9). At that rate the flow takes about 6 h 30 min to the
+views and the sign-off over 2 h. We stopped make once, two minutes into
 detailed routing, and started it again at 14 threads (``make views
 THREADS=14``); the content stamps held and make went on at the route stage.
+Make was stopped again during the final stage and started once more at
+``9978a0d`` with ``make final``, which redid the final stage from the ECO
+stage's database.
 
 .. list-table:: Stage wall times
    :header-rows: 1
@@ -55,9 +64,21 @@ THREADS=14``); the content stamps held and make went on at the route stage.
    * - detailed route (restarted at 14 threads at 08:26)
      - 09:40:49
      - 74.3
+   * - ECO, two rounds (14 threads)
+     - 11:32:16
+     - 111.3
+   * - final: routing again, hold touch-up, fill, parasitics, GDS (14 threads)
+     - 13:18:30
+     - 67.5
+   * - views (4 threads)
+     - 13:41:01
+     - 19.1
+   * - sign-off (9 jobs) beside the own checks (4 threads)
+     - 15:51
+     - about 130
 
-Results so far
---------------
+Results
+-------
 
 The netlist's standard-cell area is 9,973.7 um2, 52.61% of the frozen core
 at the floorplan (52.47% in run 17), inside the 52 +- 1% of the floorplan
@@ -112,11 +133,105 @@ check. Figures from each stage's report, SS setup and hold at both corners:
      - 61 cells inserted, 119 nets routed again; 1,287 router violations
        left for the final stage, which routes their nets again; flavour
        swaps then read +5.5 ps
+   * - final, extracted
+     - +5.8
+     - +5.3 (SS), +3.9 (FF)
+     - 459 nets routed again to 0 violations; one hold buffer at an SRAM
+       data pin (-0.7 ps at FF), 87,451 cells
 
-Run 17 reached +6.2 ps setup after its ECO stage from a global route of the
-same kind. Here the second ECO round's extraction reads +3.7 ps setup at
-SS (+5.5 ps after its flavour swaps) and -0.7 ps hold at FF, which two
-rounds did not move. The final stage's hold touch-up buffers such endpoints
-(review row B12), but it was not reached. The rest of the ECO stage, the
-final stage, the views, the own checks on the final database and the
-sign-off were not run, so this RTL is not signed off.
+
+The second ECO round left -0.7 ps of hold at FF on one SRAM data pin
+(``u_payload_buffer.gen_bank[0].gen_lane[1].u_sram.u_ram/wd_in[47]``),
+which the final stage's touch-up mended with one buffer, as planned (review
+row B12)::
+
+    [INFO FLW-0501] 1287 router violations from the ECO stage: 459 nets routed again.
+    [INFO FLW-0505] Hold endpoint ...u_sram.u_ram/wd_in[47]: -0.7 ps, setup 723.1 ps; final_hold026060 (BUFx2_ASAP7_75t_R) inserted.
+
+Sign-off
+--------
+
+The sign-off ends::
+
+    SIGNOFF PASS nesol_mce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures against run 17
+   :header-rows: 1
+
+   * - Figure
+     - Run 17
+     - Run 18
+   * - setup, func, SS (ps)
+     - +6.2
+     - +6.0 (``u_fit_table.f_offset[2]`` into a bank holding register)
+   * - hold, func, SS / TT / FF (ps)
+     - +4.6 / not recorded / +2.4
+     - +5.3 / +4.4 / +0.1 (FF: ``in4_tdata[68]`` into its ingress register)
+   * - setup, shift, SS (ps)
+     - not timed (``scan_en`` held by case analysis)
+     - +3,145 (``scan_en`` into an ingress register's SE pin)
+   * - clock-pin slew at TT (ps)
+     - 56.9
+     - 53.8, 0 of 12,546 pins over 60
+   * - port register skew, SS (ps)
+     - not recorded
+     - 32.4 (limit 50)
+   * - IR drop, worst rail
+     - 1.12% at 75.1 mW
+     - 1.13% (VSS, 7.89 mV) at 75.0 mW
+   * - cells, final
+     - 85,917
+     - 87,451
+   * - wire length (mm)
+     - 806.7
+     - 810.5
+
+Hold at FF is met by 0.1 ps on the ingress data inputs, whose budget is the
+constraints' minimum input delay. It is the thinnest margin of the run and
+sits on ports, so the chip's own timing of those inputs decides it. The
+shift mode now times ``scan_en``: its worst path, into the SE pins of the
+ingress registers, has 3.1 ns of slack at SS against the 10 ns shift clock.
+
+Own checks
+----------
+
+Every own check passed on the final database within ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 17
+     - Run 18
+   * - ``check-floorplan-final``
+     - not run
+     - 25,454 padded cells, 0 pairs closer than one site; 0 cells within
+       1.08 um of an SRAM
+   * - ``check-skew`` (SS / FF)
+     - 59.6 / 45.7 ps
+     - 67.5 / 44.1 ps (limit 80)
+   * - ``check-trunk``
+     - 95.5% of 6,069.0 um
+     - 95.2% of 6,164.8 um on 150 trunk nets (limit 95%)
+   * - ``check-reserved``
+     - empty
+     - empty, 112,668 shapes on 1,560 reserved tracks checked
+   * - ``check-slvt``
+     - 1.3%
+     - 2.2% of 87,451 cells
+   * - ``check-idle-power``
+     - 11.1%
+     - 11.0% (4.274 of 38.744 mW)
+   * - ``check-scan``
+     - 16 chains, 3,320 shift cycles
+     - 16 chains of 124 to 829 flops, 12,546 flops, 3,340 shift cycles
+   * - ``check-reset``
+     - pass
+     - pass
+   * - ``check-views``
+     - pass
+     - pass: flat timing in both modes at three corners, abstract and
+       models in a top at three corners, GDS
+
+The trunk figure is 0.2 points above its limit, the thinnest of the own
+checks. ``signoff run --release`` was not run on this build.

@@ -191,14 +191,16 @@ means the stage was not reached or the figure was not measured.
      - 12,054 (sign-off cell area)
      - :doc:`17_release`
    * - 18
-     - layout of the current RTL (commit ``28ce558``) from an empty build
-       folder; detailed route and two ECO rounds reached, not signed off
-     - +3.7 (extracted, ECO round 2)
-     - -
-     - -0.7 (FF, extracted, ECO round 2)
+     - layout of the current RTL from an empty build folder, stages to the
+       ECO at ``28ce558``, final stage and sign-off at ``9978a0d``; SIGNOFF
+       PASS (28 checks), every own check passes
+     - +6.0 (extracted, sign-off)
+     - 0
+     - +0.1 (FF, sign-off)
      - none
-     - 0 router violations at detailed route
-     - 11,810 (detailed placement)
+     - 0 router violations after the final stage's route; sign-off ``drc``
+       and ``routing`` pass
+     - 12,199 (sign-off cell area)
      - :doc:`18_layout`
    * - 19
      - bench only: run 15's close paced by egress ported onto the current

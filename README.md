@@ -11,7 +11,7 @@ timeout and counters. It is one flat ASAP7 block with twelve
 
 ![nesol_mce routed: SRAM block in the north-east, clock trunk in amber, ingress pins west and south, egress east](doc/images/nesol_mce.png)
 
-The picture is the routed final GDS of run 17, the release run, drawn by
+The picture is the routed final GDS of run 18, drawn by
 `make picture` (`scripts/layout_picture.py`, KLayout). Logic cells are dark
 blue, flip-flops light blue, clock-tree cells orange, the twelve SRAMs
 green with their pin edge light, M6 and M7 signal wires violet and pink,
@@ -23,23 +23,37 @@ this scale; the white frame marks the window of [a larger
 picture](doc/images/nesol_mce_corner.png) of the south end of the second
 bank channel, where they are drawn dotted under the wires.
 
-Sign-off of release 1.0 (run 17, commit `2edf8f6`, `runs/17_release.rst`):
+Sign-off of the current RTL (run 18, `runs/18_layout.rst`; stages to the
+ECO at commit `28ce558`, final stage, views and sign-off at `9978a0d`,
+whose stage inputs are the same):
 
     SIGNOFF PASS nesol_mce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Setup is +6.2 ps at SS, hold +2.4 ps at FF and +4.6 ps at SS; the clock-pin slew at TT is 56.9 ps at worst against 60 ps; no pin is over the slew limit; IR drop is 1.12% on the worst rail; and DRC, LVS and routing pass. Every own script passes on run 17: core clock skew 59.6 ps at SS, trunk wire on M6 and M7 95.5%, idle power 11.1%, reserved tracks empty, SLVT 1.3%, the scan flush, the four-state reset and the read-back of every hand-off view. Every own check has been seen to fail on a planted defect (run 13,
-`make check-faults`). `runs/` records what was run.
+Setup is +6.0 ps at SS. Hold is +5.3 ps at SS, +4.4 ps at TT and +0.1 ps
+at FF, the last on the ingress data inputs against the constraints'
+minimum input delay. In the shift mode `scan_en` is timed, with 3.1 ns of
+slack at SS. The clock-pin slew at TT is 53.8 ps at worst against 60 ps, no
+pin is over the slew limit, IR drop is 1.13% on the worst rail, and DRC,
+LVS and routing pass. Every own script passes on run 18's final database:
+the padding and SRAM keep-out rules, core clock skew 67.5 ps at SS, trunk
+wire on M6 and M7 95.2%, idle power 11.0%, reserved tracks empty, SLVT
+2.2%, the scan flush, the four-state reset and the read-back of every
+hand-off view. Every own check has been seen to fail on a planted defect
+(run 13 and, for the padding and keep-outs, `make check-faults` with
+`FAULT_FLOORPLAN_DEFECT`). `signoff run --release` was not run on this
+build. The hand-off views of run 18 carry commit `9978a0d` in their
+manifest. Later commits change only the bench, the documents and the run
+records.
 
-**The current commit is not signed off.** Since release 1.0 the arbiter
-grants the sources owed to closed packets oldest close first (commit
-`a04ff54`), STATUS takes its count and idle bit from the same cycle
-(`e13624a`), the shift constraints time `scan_en` (`28ce558`), and
-`make signoff` judges the padding and keep-out rules on the final database.
-Bench, coverage and mutants pass on this RTL, but no layout of it has
-reached sign-off: run 18 (`runs/18_layout.rst`) is its layout run. Nine
-streams of 32- to 48-byte records over 20 to 32 slots stay under 25 B/cycle
-and are listed in `signoff/pending` (table below); the close rule sets them
-(runs 14 and 15).
+**Open targets.** The sign-off passes with these misses of the
+specification listed in `signoff/pending`, each with its figure (table
+below). Nine streams of 32- to 48-byte records over 20 to 32 slots stay
+under 25 B/cycle, and the close rule sets them: packets close on demand in
+bursts that egress drains while the ports wait. A close paced by egress in
+a copy of the RTL lifts every window to 25 B/cycle and fits the frozen
+outline (run 20), but its review found a record that can wait for
+thousands of cycles when a host pauses inside a record, so it is not
+adopted yet.
 
 RTL freeze: the RTL of commit `d875c27` was frozen, with bench, coverage and
 mutants passing on it, and the core outline for 52% of its netlist fixed
@@ -58,10 +72,8 @@ each (`signoff run --only lock,design,bench,coverage,mutants`).
 
 ## Targets
 
-Bench, coverage and mutant figures are measured on the current RTL. Layout
-figures are those of run 17, the release run of release 1.0 (commit
-`2edf8f6`, RTL of commit `0ef37b9`), and have not been measured on the
-current RTL.
+Bench, coverage and mutant figures are measured on the current RTL, and
+layout figures on run 18, its signed-off layout.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -76,21 +88,21 @@ current RTL.
 | 40-byte records over all 32 slots | at least 25 B/cycle | 23.72 in, 23.93 out (misses, pending) | bench `single`, window `size40_slots32` |
 | 48-byte records over 24 slots | at least 25 B/cycle | 25.98 in, 23.70 out (misses, pending) | bench `single`, window `size48_slots24` |
 | 32-byte over 20 slots, 40-byte over 20 and 28 slots, other draws | at least 25 B/cycle | down to 20.64 in, 21.51 out (32 bytes, 20 slots); pass at the bench's draws (misses, pending) | bench with `+seed=1` to `6` |
-| Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 76,136 at synthesis, 85,917 final | sign-off `size` |
-| Core clock | 1.0 GHz at SS | setup +6.2 ps (SS); hold +4.6 ps (SS), +2.4 ps (FF); extracted, sign-off | sign-off `slack` |
-| Slew and capacitance | 320 ps, Liberty | 0 pins over (run 16: 38 pins of one net, up to 344 ps), sign-off `electrical` | sign-off |
-| Clock slew at register pins | 60 ps at TT | 56.9 ps at worst, sign-off `clocks` | sign-off |
+| Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 76,819 at synthesis, 87,451 final | sign-off `size` |
+| Core clock | 1.0 GHz at SS | setup +6.0 ps (SS); hold +5.3 ps (SS), +4.4 ps (TT), +0.1 ps (FF); extracted, sign-off | sign-off `slack` |
+| Slew and capacitance | 320 ps, Liberty | 0 pins over, worst 305.3 ps at SS, sign-off `electrical` | sign-off |
+| Clock slew at register pins | 60 ps at TT | 53.8 ps at worst, sign-off `clocks` | sign-off |
 | Utilization at the floorplan | 52% | 52.61% (current RTL, run 18) | `floorplan.rpt` |
-| Static IR drop per rail | 2.5% | 1.12% worst rail at 75.1 mW, sign-off `ir` | sign-off |
+| Static IR drop per rail | 2.5% | 1.13% worst rail (VSS) at 75.0 mW, sign-off `ir` | sign-off |
 | Coverage, lines and branches | 90% | 100% (931 of 931) and 99.7% (354 of 355) | sign-off `coverage` |
 | Mutants caught, general and control | 85% and 70% | 86.7% (26 of 30) and 100% (20 of 20) | sign-off `mutants` |
-| SLVT share | at most 35% of cells | 1.3% of 85,917 | `make check-slvt` |
-| Idle standard-cell power | at most 15% of full load | 11.1% (4.312 of 38.799 mW) (typical, extracted) | `make check-idle-power` |
-| Clock trunk wire on M6 and M7 | at least 95% | 95.5% of 6,069.0 um on 147 trunk nets | `make check-trunk` |
-| Core clock skew | at most 80 ps | 59.6 ps (SS), 45.7 ps (FF), extracted | `make check-skew` |
-| Reserved M6 and M7 tracks | empty | empty, 113,082 shapes checked | `make check-reserved` |
-| Padding of flops, clock gates and cells with five or more signal pins; SRAM keep-outs | one site each side; no cell | not judged on a final database yet; 0 faults among 25,454 padded cells and no cell in a keep-out on run 18's detailed placement, tree, global and detailed route (release 1.0 checked only the global placement, where both items were skipped) | `make check-floorplan-final` within `make signoff`; `make check-floorplan` |
-| Scan shift | 16 chains flush | passes, 16 chains, 12,479 flops, 3,320 shift cycles | `make check-scan` |
+| SLVT share | at most 35% of cells | 2.2% of 87,451 | `make check-slvt` |
+| Idle standard-cell power | at most 15% of full load | 11.0% (4.274 of 38.744 mW) (typical, extracted) | `make check-idle-power` |
+| Clock trunk wire on M6 and M7 | at least 95% | 95.2% of 6,164.8 um on 150 trunk nets | `make check-trunk` |
+| Core clock skew | at most 80 ps | 67.5 ps (SS), 44.1 ps (FF), extracted | `make check-skew` |
+| Reserved M6 and M7 tracks | empty | empty, 112,668 shapes checked | `make check-reserved` |
+| Padding of flops, clock gates and cells with five or more signal pins; SRAM keep-outs | one site each side; no cell | 0 faults among 25,454 padded cells, no cell within 1.08 um of an SRAM, on the final database | `make check-floorplan-final` within `make signoff` |
+| Scan shift | 16 chains flush | passes, 16 chains, 12,546 flops, 3,340 shift cycles | `make check-scan` |
 | Control outputs after reset | never unknown | passes (Icarus, four-state) | `make check-reset` |
 | Hand-off views read back | every view | passes: flat timing in both modes at three corners, abstract and models in a top, GDS | `make handoff` |
 
@@ -168,7 +180,9 @@ beside a layout run at 14 threads) at commit `8d992c2`, and passed. In the relea
 took 2 h 48 min from an empty build folder to the hand-off views and
 56 min for the sign-off beside the own checks, 3 h 44 min in all, at 10
 threads (`THREADS=10 SIGNOFF_JOBS=10`). On the machine of run 18 every
-stage took about twice as long, so a clean `make signoff` there needs
-about 7 h 30 min. `build/` is a
+stage took about twice as long: 6 h 36 min of stage time to the views and
+about 2 h 10 min for the sign-off beside the own checks, so a clean `make
+signoff` there needs about 8 h 45 min. Run 18 was stopped after the ECO stage and
+went on later from its content stamps. `build/` is a
 link to a folder under `/var/cache` on the development machine and an empty
 folder in CI.
