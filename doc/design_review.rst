@@ -510,7 +510,11 @@ runs in ``runs/``.
        The cause is the close rule, as in row B5. A close paced by egress
        lifts every window to 25.76 or more in a copy of the RTL, but
        changes the interface's close on demand and does not fit the frozen
-       outline (run 19).
+       outline (run 19). A cheaper form with one slot check a cycle fits
+       the outline at 52.92% and reaches 24.99 to 25.18 on the all-slot
+       stream, but a host that pauses inside the record of the chosen
+       packet stops every further paced close, so it is not adopted (run
+       20).
      - ``single``, ``demand`` and ``workload`` runs (48 windows)
      - misses: six streams at the bench's draws and three more at other
        draws, listed as pending

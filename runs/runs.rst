@@ -213,3 +213,17 @@ means the stage was not reached or the figure was not measured.
      - -
      - 10,409 (synthesis)
      - :doc:`19_close_policy_windows`
+   * - 20
+     - bench and floorplan of a close on demand for a full slot only, every
+       other close paced by egress, one slot check a cycle (a patch against
+       ``9978a0d``); every window at or above 25.18 B/cycle at the bench's
+       seeds, 24.99 at the sign-off's, 7 ``demand`` cases fail, 52.92%
+       utilization, detailed placement +1.4 ps; its review found a record
+       that waits while a host pauses; not adopted
+     - +1.4 (placement parasitics, ideal clocks)
+     - 0
+     - -
+     - -
+     - -
+     - 10,086 (synthesis)
+     - :doc:`20_close_paced`
