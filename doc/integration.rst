@@ -7,12 +7,13 @@ notes are for the engineer who places it in the NIC. They give what the chip
 must provide around the block and what it can rely on. The behaviour at the
 ports is defined in :doc:`interface`, and the design itself in :doc:`plan`.
 
-The figures on this page come from run 17 (``runs/17_release.rst``), the
-release run of release 1.0, which built the block from a clean checkout of
-the release commit to GDS and hand-off views. Its sign-off (``signoff run
---record``) says ``SIGNOFF PASS nesol_mce`` (28 checks, among them timing, clocks,
-electrical, IR drop, DRC and LVS), and ``signoff run --release`` on the same
-build says ``SIGNOFF PASS nesol_mce`` (29 checks). Each table or section states its run once.
+The figures on this page come from run 18 (``runs/18_layout.rst``), which
+laid out the current RTL from a clean checkout to GDS and hand-off views.
+Its sign-off (``signoff run --record``) passed 22 checks, among them slack,
+corners, electrical, IR drop, DRC and LVS. Its ``routing``, ``clocks`` and
+constraint checks have not reported, so the figures that come from the
+``clocks`` check are still those of run 17 (``runs/17_release.rst``) and
+say so. Each table or section states its run once.
 
 Hand-off views
 --------------
@@ -22,7 +23,7 @@ Hand-off views
 then reads them back with the tools that will consume them (see
 `Read-back of the views`_).
 
-.. list-table:: Hand-off files (run 17)
+.. list-table:: Hand-off files (run 18)
    :header-rows: 1
    :widths: 36 64
 
@@ -49,7 +50,7 @@ then reads them back with the tools that will consume them (see
      - The rule script ``flow/rules.tcl``, which defines the reserved tracks
    * - ``MANIFEST``
      - Every file above with its size and SHA-256, the commit and the run
-       (run 17: commit ``2edf8f6``, clean checkout)
+       (run 18: commit ``9978a0d``, clean checkout)
    * - ``build/nesol_mce/scan/chains.txt``
      - Scan chain order, written at placement. ``make views`` does not copy
        it into the hand-off folder.
@@ -62,15 +63,15 @@ origin is the south-west corner of the outline, and the core is inset
 2.16 um on every side. The twelve SRAMs form one block of 136.32 x 86.16 um
 in the north-east corner, from (98.688, 73.680) to (235.008, 159.840),
 flush with the north and east core edges. That corner draws most of the
-block's current (36.3 of 75.1 mW at full load in run 17), and the worst
+block's current (36.3 of 75.0 mW at full load in run 18), and the worst
 VSS drop lies in it.
 
 Signal pins are on M4 on the west and east edges and on M5 on the north
 and south edges. Each pin is 0.024 um wide and reaches 0.096 um into the
 outline. The table gives the pin centres along each edge, in um from the
-origin, as the abstract of run 17 has them.
+origin, as the abstract of run 18 has them.
 
-.. list-table:: Pin groups by edge (run 17 abstract)
+.. list-table:: Pin groups by edge (run 18 abstract)
    :header-rows: 1
    :widths: 30 10 10 10 40
 
@@ -155,7 +156,7 @@ origin, as the abstract of run 17 has them.
      - M9
      - see `Supplies`_
 
-The abstract of run 17 obstructs M1 to M5 and M8 over the whole outline.
+The abstract of run 18 obstructs M1 to M5 and M8 over the whole outline.
 Chip signals cross the block only on the reserved M6 and M7 tracks (see
 `Routing over the block`_). M9 carries no obstruction and is left to the
 chip's supply grid (see `Supplies`_).
@@ -181,7 +182,7 @@ written by ``scripts/power_sources.tcl`` (``make power-sources``). A chip
 whose bumps over the block lie elsewhere or farther apart must compute the
 block's drop again with its own feed points.
 
-.. list-table:: Static IR drop (run 17, sign-off ``ir``)
+.. list-table:: Static IR drop (run 18, sign-off ``ir``)
    :header-rows: 1
    :widths: 16 22 22 40
 
@@ -190,15 +191,15 @@ block's drop again with its own feed points.
      - Left for the chip
      - Worst point
    * - VDD
-     - 0.78% (5.45 mV)
-     - 1.72% (12.05 mV)
-     - clock buffer below the bank 0 gate, at (125.712, 128.250)
+     - 0.85% (5.94 mV)
+     - 1.65% (11.56 mV)
+     - clock buffer below the bank 1 gate, at (125.604, 117.990)
    * - VSS
-     - 1.12% (7.85 mV)
-     - 1.38% (9.65 mV)
-     - SRAM of bank 2, lane 2, at (226.648, 138.624)
+     - 1.13% (7.89 mV)
+     - 1.37% (9.61 mV)
+     - SRAM of bank 2, lane 3, at (226.648, 94.464)
 
-The drop was computed at 75.1 mW, the sign-off's power over the workload
+The drop was computed at 75.0 mW, the sign-off's power over the workload
 run at the typical corner (TT, 0.70 V), with each SRAM taken as 3 mW
 (36.3 mW for the twelve). The limit is 2.5% per rail for the whole path from
 bump to cell. The drops of the two levels add, so whatever the chip loses
@@ -225,7 +226,7 @@ models state the insertion delay as ``min_clock_tree_path`` and
 not depend on the slew the chip delivers. The mean arrival at the registers
 is the sign-off's own figure, and the port budgets count from it.
 
-.. list-table:: Insertion delay, rising edge (run 17), ps
+.. list-table:: Insertion delay, rising edge, ps (models of run 18, means of run 17)
    :header-rows: 1
    :widths: 16 16 20 20 28
 
@@ -236,33 +237,33 @@ is the sign-off's own figure, and the port budgets count from it.
      - Mean at the registers
    * - ``clk``
      - SS
-     - 359.8
-     - 432.3
+     - 364.5
+     - 444.2
      - 409.2
    * - ``clk``
      - TT
-     - 262.8
-     - 322.5
+     - 266.5
+     - 324.1
      - 296.9
    * - ``clk``
      - FF
-     - 206.3
-     - 257.7
+     - 208.9
+     - 258.5
      - 232.0
    * - ``cfg_clk``
      - SS
-     - 367.9
-     - 394.4
+     - 372.8
+     - 404.1
      - 392.6
    * - ``cfg_clk``
      - TT
-     - 258.0
-     - 275.4
+     - 260.0
+     - 283.2
      - 274.2
    * - ``cfg_clk``
      - FF
-     - 194.5
-     - 207.3
+     - 195.1
+     - 214.9
      - 206.4
 
 The chip should balance the two clock pins to each other within the 25 ps,
@@ -271,27 +272,27 @@ two trees to each other. The spread between a model's minimum and maximum
 is not the block's skew. The skew below is measured over the register and
 SRAM clock pins alone.
 
-.. list-table:: Clock skew (run 17, extracted)
+.. list-table:: Clock skew (run 18, extracted)
    :header-rows: 1
    :widths: 40 20 40
 
    * - Measure
      - Skew
      - Source
-   * - ``clk``, 12,367 register and SRAM clock pins, SS
-     - 59.6 ps (the plan's limit is 80 ps)
+   * - ``clk``, 12,434 register and SRAM clock pins, SS
+     - 67.5 ps (the plan's limit is 80 ps)
      - ``make check-skew``
    * - ``clk``, same pins, FF
-     - 45.7 ps
+     - 44.1 ps
      - ``make check-skew``
    * - ``cfg_clk`` mean against ``clk`` mean, SS and FF
-     - -19.1 ps and -28.1 ps
+     - -12.6 ps and -23.3 ps
      - ``make check-skew``
    * - ``clk``, largest offset of a port register from the mean, SS
-     - 21.1 ps
+     - 21.1 ps (run 17)
      - sign-off ``clocks``
    * - Core clock skew, sign-off's own figure
-     - 54.1 ps
+     - 54.1 ps (run 17)
      - sign-off ``clocks``
 
 Clock gating in idle
@@ -307,7 +308,7 @@ block's current and never the chip's clock timing. An idle ingress port
 keeps ``tready`` low until its branch runs and raises it within two cycles
 after ``tvalid`` rises, so no beat is lost.
 
-.. list-table:: Power at the typical corner (run 17, ``make check-idle-power``)
+.. list-table:: Power at the typical corner (run 18, ``make check-idle-power``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -315,11 +316,11 @@ after ``tvalid`` rises, so no beat is lost.
      - Workload
      - Idle
    * - Clock network
-     - 8.44 mW
-     - 0.67 mW
+     - 8.65 mW
+     - 0.69 mW
    * - Standard cells in all
-     - 38.80 mW
-     - 4.31 mW
+     - 38.74 mW
+     - 4.27 mW
 
 The step from idle to full load follows within a few cycles of the first
 ``tvalid``. Its effect on the chip's dynamic drop has not been analysed.
@@ -386,10 +387,10 @@ a port's delay, and sign-off picks the register nearest the mean arrival
 at each corner, so the constraints take the register nearest both means
 (the one whose larger offset at SS and FF is smallest). The ``-max``
 values are shifted by that register's distance at SS from the register
-nearest the mean at SS. In run 17 the registers are
-``u_egress.carry_q[73]`` for ``clk``, with a shift of -0.14 ps (400 ps
-reads 399.86 ps on an input and 450.14 ps on an output), and
-``u_csr.write_data_q[21]`` for ``cfg_clk``, with +0.58 ps. A reference taken near the fast corner's mean alone was
+nearest the mean at SS. In run 18 the registers are
+``u_fit_table.age_q[7][11]`` for ``clk``, with a shift of +0.01 ps (400 ps
+reads 400.01 ps on an input and 449.99 ps on an output), and
+``u_csr.rdata_q[6]`` for ``cfg_clk``, with -0.13 ps. A reference taken near the fast corner's mean alone was
 7.6 ps early at SS in run 16, and the flat read-back then found a hold
 miss at SS (-3.1 ps on ``scan_in[7]``) that sign-off did not have.
 
@@ -475,9 +476,9 @@ a record or a packet, so the chip must follow these rules around ``rst_n``:
 
 Every ``in<i>_tready`` and ``out_tvalid`` stays low through the reset. The
 ports accept traffic within 4 cycles after ``rst_n`` is sampled high, and
-the bench's reset run saw the first beat accepted after 3 (run 17). The
+the bench's reset run saw the first beat accepted after 3 (run 18). The
 four-state reset check (``make check-reset``) found no unknown control
-output after either reset at these lengths (run 17).
+output after either reset at these lengths (run 18).
 
 Scan
 ----
@@ -492,7 +493,7 @@ to ``scan_out[k]``, and no chain mixes the two clocks. The scan flip-flops
 shift through their inverting output, so a chain of odd length inverts its
 data.
 
-.. list-table:: Scan chains (run 17, ``build/nesol_mce/scan/chains.txt``)
+.. list-table:: Scan chains (run 18, ``build/nesol_mce/scan/chains.txt``)
    :header-rows: 1
    :widths: 40 14 16 30
 
@@ -500,27 +501,27 @@ data.
      - Clock
      - Flops each
      - Inverting
-   * - 0, 3, 6, 9, 12
+   * - 0 to 6 and 8 to 13
      - ``clk``
-     - 823
-     - yes
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
-     - ``clk``
-     - 824
+     - 828
      - no
+   * - 7 and 14
+     - ``clk``
+     - 829
+     - yes
    * - 15
      - ``cfg_clk``
      - 124
      - no
 
-The 16 chains hold all 12,479 flops. The chain file is written when the
+The 16 chains hold all 12,546 flops. The chain file is written when the
 chains are stitched at placement (``flow/place.tcl`` with
 ``flow/scan.tcl``). It has one line per chain with its number, clock,
 length, inversion and ports, followed by one line per flop in shift order
 from ``scan_in`` (position, instance, the polarity of its data against
 ``scan_in``, and its location in um). The scan flush (``make check-scan``)
-shifted every chain of the final netlist through 3,320 cycles and found the
-lengths and inversions of this file (run 17). No test patterns are part of
+shifted every chain of the final netlist through 3,340 cycles and found the
+lengths and inversions of this file (run 18). No test patterns are part of
 the hand-off.
 
 Routing over the block
@@ -548,7 +549,7 @@ pitch. The reserved tracks are those at 0.016 + 0.256k um from the origin,
 the chip's own M6 and M7 tracks at the same offset and pitch, a block origin
 on a multiple of 0.064 um puts them on the chip's tracks. The reserved
 track check (``make check-reserved``) found no block shape on any of the
-1,560 tracks, of 113,082 M6 and M7 shapes (run 17).
+1,560 tracks, of 112,668 M6 and M7 shapes (run 18).
 
 In the abstract, M6 and M7 are obstructed by bands between the reserved
 tracks. Each band ends one spacing from the edge of a wire on a reserved
@@ -557,9 +558,9 @@ The chip's router therefore spaces a wire from a band as from a single
 wire, because the wide-wire spacing of a wide band would close the track
 again. The abstract check in ``flow/views.tcl`` reads the abstract back
 and fails when a band comes within one spacing of a reserved track or a
-block shape lies outside the bands. On run 17 it found 633 bands on M6 and
+block shape lies outside the bands. On run 18 it found 633 bands on M6 and
 927 on M7, none of them within one spacing of a reserved track, and all of
-the block's 79,752 M6 and 33,330 M7 shapes under a band.
+the block's 79,338 M6 and 33,330 M7 shapes under a band.
 
 Note that OpenROAD's global router, as installed, merges all of an
 instance's obstructions on one layer into one box. Through this abstract it
@@ -591,7 +592,7 @@ kit alone:
   cell, outline, pin labels and cell counts with the abstract and the
   netlist.
 
-.. list-table:: Read-back of the run 17 views (``build/nesol_mce/reports/readback_*.rpt``)
+.. list-table:: Read-back of the run 18 views (``build/nesol_mce/reports/readback_*.rpt``)
    :header-rows: 1
    :widths: 24 14 62
 
@@ -600,23 +601,23 @@ kit alone:
      - Figures
    * - Flat timing, ``func``, SS, TT and FF
      - pass
-     - 85,929 instances, every driver annotated, no SDC warning, no
-       ``check_setup`` finding. Worst setup +6.2 ps (SS), worst hold
-       +2.4 ps (FF) and +5.5 ps (SS).
+     - 87,463 instances, every driver annotated, no SDC warning, no
+       ``check_setup`` finding. Worst setup +6.0 ps (SS), worst hold
+       +0.3 ps (FF) and +5.3 ps (SS).
    * - Flat timing, ``shift``, SS, TT and FF
      - pass
-     - Worst setup +5,427.9 ps (SS), worst hold +2.4 ps (FF)
+     - Worst setup +3,145.9 ps (SS), worst hold +0.3 ps (FF)
    * - Abstract and model in a top, SS, TT and FF
      - pass
      - 2,578 signal pins on their edges and layers, supply pins on M9 alone.
        633 M6 and 927 M7 reserved tracks of the top are free over the block,
        and no other track. 2,580 top nets routed with no violation. Input
-       setup and hold within 4.2 ps of the flat slack, output setup 3.1 to
+       setup and hold within 3.5 ps of the flat slack, output setup 3.1 to
        7.8 ps above it.
    * - GDS in KLayout
      - pass
      - One top cell, outline 237.168 x 162.000 um as in the abstract, all
-       2,580 pin labels, 209 masters with the same count as in the netlist.
+       2,580 pin labels, 215 masters with the same count as in the netlist.
        The SRAM cell ``fakeram_256x64`` is empty.
 
 The models take an ideal slew on their inputs, so their clock-to-output
@@ -625,7 +626,7 @@ the clock pins, by up to 7.8 ps at SS. The tables are indexed by the
 output load alone, so the chip's clock slew does not change them, and
 output setup timed by a model is optimistic by that much. Output hold is
 reported but not judged, because a model has only one clock-to-output
-table. Its output hold slack was 8.2 to 113.9 ps above the flat figure
+table. Its output hold slack was 9.6 to 98.2 ps above the flat figure
 (the largest on ``in<i>_tready`` at SS), so hold across the boundary must be checked
 flat. The kit has no layout of the SRAM, so the chip's layout must take
 ``fakeram_256x64`` from the same place as the block did.
@@ -634,9 +635,9 @@ Trunk-layer and idle-power figures
 ----------------------------------
 
 The hand-off includes two figures that the sign-off does not measure. Both
-come from the project's own scripts on the final database of run 17.
+come from the project's own scripts on the final database of run 18.
 
-.. list-table:: Own figures (run 17)
+.. list-table:: Own figures (run 18)
    :header-rows: 1
    :widths: 22 12 28 20 18
 
@@ -647,17 +648,17 @@ come from the project's own scripts on the final database of run 17.
      - Make target
    * - Clock trunk wire on M6 and M7
      - at least 95%
-     - 95.5% of 6,069.0 um on 147 trunk nets, routed wires
+     - 95.2% of 6,164.8 um on 150 trunk nets, routed wires
      - ``scripts/trunk_layers.tcl``
      - ``make check-trunk``
    * - Idle standard-cell power
      - at most 15% of full load
-     - 11.1% (4.312 of 38.799 mW)
+     - 11.0% (4.274 of 38.744 mW)
      - ``scripts/idle_power.py``
      - ``make check-idle-power``
 
-Of the trunk wire, 3,251.2 um lie on M6 and 2,541.8 um on M7. The rest
-(275.9 um, from M2 to M5) is the drop from the trunk nets to the pins
+Of the trunk wire, 3,264.9 um lie on M6 and 2,604.4 um on M7. The rest
+(295.4 um, from M2 to M5) is the drop from the trunk nets to the pins
 of the leaf buffers and gates below them. The local trees have leaf
 clusters of up to 30 registers within 25 um, their buffers sized toward
 each tap's median arrival, which keeps the clock-pin slew at TT under its
