@@ -9,11 +9,10 @@ ports is defined in :doc:`interface`, and the design itself in :doc:`plan`.
 
 The figures on this page come from run 18 (``runs/18_layout.rst``), which
 laid out the current RTL from a clean checkout to GDS and hand-off views.
-Its sign-off (``signoff run --record``) passed 22 checks, among them slack,
-corners, electrical, IR drop, DRC and LVS. Its ``routing``, ``clocks`` and
-constraint checks have not reported, so the figures that come from the
-``clocks`` check are still those of run 17 (``runs/17_release.rst``) and
-say so. Each table or section states its run once.
+Its sign-off (``signoff run --record``) says ``SIGNOFF PASS nesol_mce``
+(28 checks, among them timing, clocks, electrical, IR drop, DRC and LVS).
+The release bars (``signoff run --release``) were not run on this build.
+Each table or section states its run once.
 
 Hand-off views
 --------------
@@ -226,7 +225,7 @@ models state the insertion delay as ``min_clock_tree_path`` and
 not depend on the slew the chip delivers. The mean arrival at the registers
 is the sign-off's own figure, and the port budgets count from it.
 
-.. list-table:: Insertion delay, rising edge, ps (models of run 18, means of run 17)
+.. list-table:: Insertion delay, rising edge (run 18), ps
    :header-rows: 1
    :widths: 16 16 20 20 28
 
@@ -239,32 +238,32 @@ is the sign-off's own figure, and the port budgets count from it.
      - SS
      - 364.5
      - 444.2
-     - 409.2
+     - 413.4
    * - ``clk``
      - TT
      - 266.5
      - 324.1
-     - 296.9
+     - 299.4
    * - ``clk``
      - FF
      - 208.9
      - 258.5
-     - 232.0
+     - 233.7
    * - ``cfg_clk``
      - SS
      - 372.8
      - 404.1
-     - 392.6
+     - 401.1
    * - ``cfg_clk``
      - TT
      - 260.0
      - 283.2
-     - 274.2
+     - 280.6
    * - ``cfg_clk``
      - FF
      - 195.1
      - 214.9
-     - 206.4
+     - 212.1
 
 The chip should balance the two clock pins to each other within the 25 ps,
 not to the two insertion delays, because the block has already balanced its
@@ -289,10 +288,10 @@ SRAM clock pins alone.
      - -12.6 ps and -23.3 ps
      - ``make check-skew``
    * - ``clk``, largest offset of a port register from the mean, SS
-     - 21.1 ps (run 17)
+     - 32.4 ps
      - sign-off ``clocks``
    * - Core clock skew, sign-off's own figure
-     - 54.1 ps (run 17)
+     - 61.2 ps
      - sign-off ``clocks``
 
 Clock gating in idle
