@@ -518,3 +518,20 @@ runs in ``runs/``.
      - ``single``, ``demand`` and ``workload`` runs (48 windows)
      - misses: six streams at the bench's draws and three more at other
        draws, listed as pending
+   * - B20
+     - Four 32-word records, each cut by ``tlast`` on its first beat, fill
+       one packet, which closes by threshold at its start event with egress
+       idle. The packet waits for the 24 zero words that each record still
+       owes, written up to eight words a cycle, and its first beat leaves
+       20 cycles after the start event, against 16.
+     - serious
+     - None in the design yet. Egress could supply the zero words of a cut
+       record itself, so that the packet completes with its last real
+       beat. The interface states the exception and the miss is listed as
+       pending.
+     - ``latency`` run (directed packets of 2 to 8 cut records, and 60
+       bursts of mostly cut records after quiet spells)
+     - misses: 20 cycles for the directed case, 26 at worst over 1,500
+       bursts at seeds 1 to 12; packets of well-framed records pass at 16.
+       The bench holds every packet with a cut record to 26, also one whose
+       cut records owe no zero chunk and met 16 before

@@ -53,7 +53,9 @@ bursts that egress drains while the ports wait. A close paced by egress in
 a copy of the RTL lifts every window to 25 B/cycle and fits the frozen
 outline (run 20), but its review found a record that can wait for
 thousands of cycles when a host pauses inside a record, so it is not
-adopted yet.
+adopted yet. A packet that holds a record cut short by an early `tlast`
+waits for that record's zero words and can leave egress up to 26 cycles
+after its start event, against 16.
 
 RTL freeze: the RTL of commit `d875c27` was frozen, with bench, coverage and
 mutants passing on it, and the core outline for 52% of its netlist fixed
@@ -80,6 +82,7 @@ layout figures on run 18, its signed-off layout.
 | Payload in, workload | at least 25 B/cycle | 29.65 | bench `workload` |
 | Payload out, workload | at least 25 B/cycle | 29.47 | bench `workload` |
 | Close-to-egress latency | at most 16 cycles | 11 (workload), 15 worst over 102 packets after bursts from every port, 13 for the directed burst | bench `latency` |
+| Close-to-egress latency, packets that hold a record cut short by an early `tlast` | at most 16 cycles | 20 for four 32-word records cut on beat 0, 26 at worst over bursts of cut records (misses, pending) | bench `latency` |
 | Single-size streams, 32 to 256 bytes over 1 to 32 slots, and the mixed workload over 12 to 32 slots | at least 25 B/cycle in and out | 42 of 48 windows pass at the bench's draws (least 25.56 in, 26.01 out, 40-byte records over 28 slots) | bench `single`, `demand`, `workload` |
 | 32-byte records over 24 slots | at least 25 B/cycle | 18.24 in, 19.65 out (misses, pending) | bench `single`, window `size32_slots24` |
 | 32-byte records over 28 slots | at least 25 B/cycle | 22.94 in, 22.74 out (misses, pending) | bench `single`, window `size32_slots28` |
