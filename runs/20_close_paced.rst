@@ -296,9 +296,26 @@ The review also found that a packet of four 32-word records, each cut by
 holds on the design's RTL as well and is listed with the design (review row
 B20).
 
+Bench for the rule
+------------------
+
+The ``demand`` run's directed cases were rewritten from the patch's
+interface outside the design's tree: the close at a decision for a full
+slot, the paced close of the interface's example, no paced close while
+egress holds five beats or more or a closed packet waits, two closes at one
+edge counted as two, and the spacing cases. With every window held to 25,
+the sign-off's simulation fails ``allslots32`` at 24.99 in (25.14 out), as
+the review found. With that window lifted, coverage reads 100% of lines and
+99.73% of branches, and mutants 25 of 30 general (83.3%, against 85%) and
+20 of 20 control. The new survivor holds the freed-context term of the room
+check at 1 (``mce_arbiter``), which lets records that can only fail into
+the fit stage and costs throughput only.
+
 What it leaves
 --------------
 
-The patch reaches every window but has a liveness fault, so it is not
-adopted. The first two findings change the rule, and the bench's ``demand``
-cases and a new review follow from the rule that results.
+The patch reaches every window at the bench's seeds but not at the
+sign-off's, misses the mutant bar by one, and has a liveness fault, so it is
+not adopted. The first two findings change the rule, and the bench's
+``demand`` cases, a test for the room check's survivor and a new review
+follow from the rule that results.
