@@ -50,10 +50,11 @@ specification listed in `signoff/pending`, each with its figure (table
 below). Nine streams of 32- to 48-byte records over 20 to 32 slots stay
 under 25 B/cycle, and the close rule sets them: packets close on demand in
 bursts that egress drains while the ports wait. A close paced by egress in
-a copy of the RTL lifts every window to 25 B/cycle and fits the frozen
-outline (run 20), but its review found a record that can wait for
-thousands of cycles when a host pauses inside a record, so it is not
-adopted yet. A packet that holds a record cut short by an early `tlast`
+a copy of the RTL fits the frozen outline and lifts every window to 25
+B/cycle at the bench's seeds, but the all-slot stream reads 24.99 at the
+sign-off's seed, and its review found a record that can wait for thousands
+of cycles when a host pauses inside a record, so it is not adopted yet (run
+20). A packet that holds a record cut short by an early `tlast`
 waits for that record's zero words and can leave egress up to 26 cycles
 after its start event, against 16.
 
