@@ -311,6 +311,25 @@ the review found. With that window lifted, coverage reads 100% of lines and
 check at 1 (``mce_arbiter``), which lets records that can only fail into
 the fit stage and costs throughput only.
 
+Second version
+--------------
+
+``runs/20_close_paced_second.patch`` (also against ``9978a0d``) mends the
+first two findings. Each context gets a flag for a record in progress,
+which keeps such a packet out of the choice of victim and lets a further
+paced close wait only on flagged packets and on closed packets with no
+record in progress. The egress level now counts the packet that egress
+takes in the same cycle, with each packet counted as five beats at most, so
+one paced close can follow another four edges after it. In the review's
+case of the paused host, port 1's record is counted 424 edges after its
+first beat, as without the pause (3,052 before). ``allslots32`` reads 25.60
+in and 25.49 out at the sign-off's seed and 25.23 in at the least over
+``+seed=1`` to ``6``, and every other window 26.2 or more. Synthesis gives
+10,093.1 um2 and 52.95% at the floorplan, 78,131 cells. The bench's old
+``demand`` cases still fail, since the rewritten ones were not applied to
+this version, and its mutants, coverage, layout and a second review were
+not run.
+
 What it leaves
 --------------
 
