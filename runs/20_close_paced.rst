@@ -335,6 +335,6 @@ What it leaves
 
 The patch reaches every window at the bench's seeds but not at the
 sign-off's, misses the mutant bar by one, and has a liveness fault, so it is
-not adopted. The first two findings change the rule, and the bench's
-``demand`` cases, a test for the room check's survivor and a new review
-follow from the rule that results.
+not adopted. The second version mends the first two findings. The bench's
+``demand`` cases for it, a test for the room check's survivor, its mutants,
+a second review and a layout remain before it can be adopted.
