@@ -179,8 +179,8 @@ the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections and the
 floorplan and scan targets), and `signoff run --early` on the placed
 database. From a clean copy with an empty HOME and only `PATH`, `FLOW_HOME`
-and `CI_THREADS` set, it took 52 minutes at 4 threads (`CI_THREADS=4`,
-beside a layout run at 14 threads) at commit `8d992c2`, and passed. In the release run (run 17), `make signoff`
+and `CI_THREADS` set, it took 44 minutes at 8 threads (`CI_THREADS=8`)
+at commit `058264a`, and passed. In the release run (run 17), `make signoff`
 took 2 h 48 min from an empty build folder to the hand-off views and
 56 min for the sign-off beside the own checks, 3 h 44 min in all, at 10
 threads (`THREADS=10 SIGNOFF_JOBS=10`). On the machine of run 18 every
