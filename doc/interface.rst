@@ -319,15 +319,11 @@ Closing
        TIMEOUT + 3 edges after the edge at which its first record was
        placed.
    * - demand
-     - A record fits no open packet and can open none. The block then
-       closes the fullest open packet of the record's slot, or the fullest
-       open packet of any slot when the record's slot has none, and the
-       record waits. When several are equally full, the choice is free.
-       Each waiting record closes at most one packet this way until a
-       packet is opened by another record. No packet is closed on
-       demand while the closed packets that egress has not yet taken are at
-       least as many as the ports owed a context. The edges at which both
-       are counted are given in `Closes on demand held back`_.
+     - A record fits none of the four open packets of its slot. The block
+       closes the fullest of them at the record's decision, and the record
+       waits. A packet is also closed on demand to feed egress, as given in
+       `Closes paced by egress`_. When several packets are equally full,
+       the choice is free.
 
 A record that waits is placed once a context frees; its port's later records
 wait behind it. A packet that is closed takes no more records. It may still
@@ -337,73 +333,86 @@ written.
 The MTU is at least 256 bytes, so every record fits an empty packet and a
 waiting record is always placed eventually.
 
-Closes on demand held back
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Closes paced by egress
+~~~~~~~~~~~~~~~~~~~~~~
 
-A decision is made at the edge at which a record is placed, or at which it
-finds no place and waits. A waiting record is decided again each time it
-retries. For a decision at edge ``X``, both counts are taken as they stand
-between edges ``X - 2`` and ``X - 1``.
+A record whose slot has no usable open packet gets its context from a packet
+that the block closes just early enough to keep egress busy. An open packet
+is usable until the edge at which it is flagged or closed.
 
-* Closed packets are those closed at edge ``X - 2`` or earlier that egress
-  has not taken by that edge. A close on demand made by the decision at edge
-  ``X - 1`` counts as one more. A close by threshold or timeout at edge
-  ``X - 1`` is not counted. Egress takes a complete packet, in completion
-  order, when it moves the packet into one of its two packet registers (the
-  packet it is reading and the next one). It does so at the end of the first
-  cycle in which one of them is free. A register is free once egress has
-  issued every beat of its packet, up to five beats ahead of the port as
-  given under `Placement`_.
-* Owed ports are the ports whose head record waits, and the port of the
-  record being decided, which is counted once. A port becomes owed at the
-  edge after the decision that finds no place for its head record, and stays
-  owed up to the edge after the decision that places it.
+A port wants a context while the first beat of a record is at the head of
+its buffer and that record has been decided without a place, or the block
+has found that the record's slot has no usable open packet. The block checks
+the slot of one head record a cycle, and a port counts as wanting from the
+edge that ends the check, or from the edge of the decision that finds no
+place. A record behind a one-beat record in the same buffer is checked in the
+cycle after the decision that places that record. Any other record is
+checked in the cycle after its first beat reaches the head of its buffer
+when no other head waits for its first check. Heads that wait together are
+checked one a cycle in an order that follows the block's internal grant
+order, which this page leaves free, and then every head is checked again in
+turn. A head record is checked by the eighth edge after its first beat
+reaches the head when no other record reaches the head of a buffer in the
+meantime. Beyond that bound the edge at which a port counts as wanting, and
+with it the edge of a paced close, is free.
 
-A port whose record finds no place at edge ``D`` is therefore counted as
-owed by decisions at edge ``D + 3`` and later, and not by those at ``D + 1``
-and ``D + 2``.
+A packet holds a record in progress from the edge at which a record is
+placed in it whose placement took fewer words than the record carries, until
+one edge after every word placed in the packet has been written. The
+placement takes all the words of any record of up to four words, and of a
+record of up to eight words whose second beat was accepted before the edge
+at which the record entered the A register (two edges before its placement
+when nothing stalls) or whose first beat carries ``tlast``. A record in
+progress waits for its host, which may pause for any time, so such a packet
+is never chosen for a paced close and never holds one back.
 
-As an example, every context holds an open packet, ``out_tready`` is held
-low and two idle ports each send a one-beat record to a slot with no open
-packet. The first beat of one record is accepted at edge ``t`` and that of
-the other ``k`` edges later. Each record is decided two edges after its
-first beat, except that one record is decided per cycle, so for ``k`` = 0
-the two are decided at ``t + 2`` and ``t + 3``. The first decision closes a packet on demand, and its close
-time is ``t + 2``. For ``k`` up to 2 the second decision counts that packet
-as closed and only its own port as owed, so it closes nothing. From ``k`` = 3
-it also counts the first port, and closes a second packet with close time
-``t + k + 2``.
+For a close at edge ``X`` the block sees the following, and all must hold:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 30 30 30
+* The ports that want a context, as they stand after edge ``X - 3``, are
+  more than the contexts that are neither open and usable nor closed with a
+  record in progress (that is, free, draining, flagged, or closed with no
+  record in progress) after edge ``X - 4``.
+* Egress has fewer than five beats left to issue after edge ``X - 3``,
+  counting the packet that it takes at edge ``X - 2``. These are the beats
+  of the packets in its two packet registers whose reads it has not yet
+  issued.
+* After edge ``X - 2`` no packet is flagged, and every closed packet that
+  egress has not taken holds a record in progress.
 
-   * - ``k``
-     - Second decision
-     - First port owed
-     - Closes on demand
-   * - 0
-     - ``t + 3``
-     - no
-     - 1
-   * - 1
-     - ``t + 3``
-     - no
-     - 1
-   * - 2
-     - ``t + 4``
-     - no
-     - 1
-   * - 3
-     - ``t + 5``
-     - yes
-     - 2
-   * - 4
-     - ``t + 6``
-     - yes
-     - 2
+The fullest open packet that holds no record in progress is then flagged at
+edge ``X - 1`` and closes at edge ``X``, with close time ``X`` and reason
+demand. It takes no record at edge ``X``, and it holds a record in progress
+only when one was placed in it at edge ``X - 1``. CLOSE_DEMAND counts the
+close at edge ``X``. A close of a full slot can fall at the same edge, so
+CLOSE_DEMAND can grow by two at one edge. Because egress counts a packet
+from the edge at which it takes it, the next paced close can follow four
+edges after the last.
 
-Both records then wait until egress frees a context.
+A record whose slot has been found without a usable open packet is decided
+only while a context is free, or in the cycle in which egress frees one. A
+record that reaches the head of its buffer while no chunk is in the A
+register is decided before its check, so a record in a block with no other
+traffic is still placed two edges after its first beat.
+
+As an example, every context holds an open packet of 40 words or more and no
+record in progress, egress is idle and ``out_tready`` is held low, and an
+idle port sends a one-beat record to a slot with no open packet, its first
+beat accepted at edge ``t``. The record's slot is checked in the cycle after
+edge ``t``, and the port wants a context from edge ``t + 1``. The record is
+decided at ``t + 2`` and waits. The fullest open packet is flagged at
+``t + 3`` and closes at ``t + 4``. Egress takes it once it is complete and
+issues its first five reads. The packet has at least eleven beats, so six
+or more are still left to issue, and a second record to another empty slot
+then closes nothing. Neither record is placed while ``out_tready`` stays
+low.
+
+When the host of a record in progress pauses, the paced closes go on. For
+example, the 24 open packets hold 98 to 106 words, a port sends a 12-word
+record to slot 8 that makes its packet the fullest, and its host pauses
+after the first beat. Another port then sends a one-beat record to a slot
+with no open packet. The fullest packet other than slot 8's is closed four
+edges after that record's first beat, as above. Slot 8's packet is not
+closed on demand while the paused record is in progress.
 
 Register changes during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,16 +444,10 @@ ports busy, ``out_tready`` high and the registers at their reset values:
 The figures it measures, and the streams that stay below the target, are
 listed in the targets table of the README.
 
-32-byte records spread evenly over all 32 slots are one of these streams.
-They stay below the target because there are more live slots than the 24
-contexts, so nearly every packet of the stream is closed on demand after
-three or four records. In the bench's ``demand`` run, window ``allslots32``
-(2,000 edges after 500 edges of warm-up, with the records that the bench
-draws for that window), the block takes 22.03 payload bytes per cycle in and
-sends 22.22 out, with 3.36 records a packet. The close rule, not the contexts, the header or
-egress, sets this figure: with an ideal fit stage the same close on demand
-carries 22.2 bytes a cycle, while a close paced by egress would carry 27.3
-(run 14). The limit is derived in :doc:`plan` (Throughput).
+32-byte records spread evenly over all 32 slots are the hardest of these
+streams, because there are more live slots than the 24 contexts and every
+packet of the stream is closed on demand. The derivation is in :doc:`plan`
+(Throughput).
 
 A packet's close-to-egress latency runs from its start event to the edge at
 which its first beat is transferred on the egress port. The start event is

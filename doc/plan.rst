@@ -177,33 +177,51 @@ that become complete at the same edge leave in context order.
 Close on demand
 ~~~~~~~~~~~~~~~
 
-When a first chunk fits no open packet and can open none, the fullest open
-packet of its slot is closed, or the fullest open packet of any slot when its
-slot has none, and the source waits. Each source has a permission bit for
-this: it is used by the close and restored when any context is opened or the
-waiting record is placed.
+A first chunk that fits none of the four open packets of its slot closes the
+fullest of them at its decision and waits. Every other close on demand is
+paced by egress, so that the contexts come back about as fast as egress can
+send the packets that held them.
 
-A close is also held back while the closed packets are at least as many as
-the sources owed a context. A source is owed a context from the fit result
-that leaves its first chunk unplaced until that record is placed, and the
-source of the chunk being decided counts as owed. Closed here means closed
-and not yet taken from the completion queue by egress. Without this limit,
-traffic over all 32 slots leaves several sources waiting at once, each of
-them closes a packet, the closes outrun egress and few contexts stay open.
-With 32-byte records over all slots (MTU 1024, threshold 896), packets then
-carry 1.2 to 1.6 records and the block moves 17 to 19 bytes per cycle. With
-the limit they carry 3.1 to 4.0 records and the block moves 21.6 to 22.8 bytes
-per cycle (Verilator seeds 1 to 12).
+The paced close is decided in ``mce_fit_table`` from registers. The arbiter
+counts the sources that want a context: those whose head record failed its
+fit, and those whose head record's slot was found without a usable open
+packet. Egress raises a level when fewer than five beats are left to issue in
+its two packet registers and in the packet that it takes in that cycle. Each
+packet's count saturates at five, so the adders on the pop path are three
+bits wide. When more sources want a context than there are contexts free,
+draining, flagged or closed without a record in progress, the level is up,
+and no packet is flagged or closed without a record in progress, the fullest
+open packet without a record in progress is flagged. It closes at the next
+edge like a threshold close. The flag keeps records out of the packet at its
+close edge, so it completes as soon as the words already placed are written.
+With the reason field and CLOSE_DEMAND it counts as a close on demand.
+Because egress counts a packet from the edge at which it takes it, one paced
+close can follow another four edges later.
 
-The arbiter compares the two counts into flops every cycle, with a second
-answer for one more closed packet, which it takes when the first chunk one
-stage ahead closed a packet on demand. The answer reaches the fit table a few
-gates after flops, beside the permission bit, so the fit loop gets no longer.
-A record that is held back never waits for nothing. The limit allows a close
-whenever nothing is closed, and a closed packet frees a context, which wakes
-the waiting sources. Timeouts still close every open packet.
+A packet holds a record in progress from the placement of a record whose
+first chunk does not carry all its words until the packet has no words
+pending. Each context keeps this in one flop, set by such a placement and
+held while the context has words pending. The host of that record can pause
+for any time, so the packet is never the victim, it counts with the open
+packets when the need is formed, and once closed it does not hold back a
+further close. Such a record can still be placed in the victim at the flag
+edge. The packet then closes with the record in progress, and the rules
+above already cover it.
 
-What this leaves for 32-byte records over all slots is worked out under
+A record whose slot has no usable open packet would only fail when no
+context is free, and a failed decision costs a cycle of the fit stage, which
+32-byte records cannot spare. The fit table therefore looks up one slot a
+cycle for the arbiter, 24 compares of five bits against the open contexts.
+The successor of a one-beat record is looked up from the second buffer entry
+in the cycle after the record is placed. Other new heads go next, in grant
+order, and then every head in turn. A record found without a usable packet is
+granted only while a free context is left for it or egress frees one in that
+cycle. A head that is not checked yet is let through while the A register is
+empty, which keeps a record to a quiet block at its placement two edges
+after its first beat. A per-slot table of live packets, looked up for every
+source in every cycle, would cost about 130 um2 more.
+
+What this gives for 32-byte records over all slots is worked out under
 `Throughput`_.
 
 Payload buffer
@@ -286,9 +304,9 @@ cycle on every packet without moving payload:
 * The fit stage decides one first chunk a cycle, placed or not, and a
   32-byte record is one chunk. Packets of this stream are closed on
   demand, because a threshold close needs 28 records and a timeout close
-  1,024 cycles, and the chunk that closes one is not placed. With ``phi``
-  decisions that place nothing for each packet, ``in <= 32N / (N + phi)``
-  bytes a cycle, and ``phi >= 1``.
+  1,024 cycles. A decision that places nothing still takes its cycle, so
+  with ``phi`` such decisions for each packet, ``in <= 32N / (N + phi)``
+  bytes a cycle.
 
 Both reach 25 bytes a cycle only for ``N >= 3.57``, and the fit stage only
 for ``N >= 3.57 phi``. ``N`` is set by the open contexts. A 32-byte record
@@ -301,53 +319,16 @@ joins that packet. With a share ``mu`` of the misses joining,
 until its last row is read, so ``K <= 23`` while egress sends.
 
 With ``mu = 0`` this would give ``N <= 32 / 9 = 3.56`` and at most 24.98
-bytes a cycle at egress, but records do join. In the bench's ``demand`` run
+bytes a cycle at egress, but records do join, and a close paced by egress
+keeps each packet open until egress needs it. In the bench's ``demand`` run
 (window ``allslots32``, whose records the bench draws from a generator
-seeded by the window's name) the block takes 22.03 bytes a cycle in and
-sends 22.22 out with 3.36 records a packet. With the records drawn by the
-simulator's own generator instead, at Verilator seeds 1 to 12
-(``+verilator+seed+1`` and so on), the same stream takes 21.60 to 22.83
-bytes a cycle in at 3.10 to 3.96 records a packet. Three of those seeds
-pack more than 3.56 records a packet, which at ``K <= 23`` needs ``mu > 0``
-(``mu >= 10%`` at 3.96). At 3.36 records a packet egress could carry 24.7
-bytes a cycle, and it sends a beat in 90% of the cycles
-(22.22 / 32 x 4.36 / 3.36), so it does not hold the stream back.
-
-The fit stage does. At 22.03 bytes a cycle it places 0.69 records a cycle,
-so if it decides in every cycle, 0.31 decisions a cycle place nothing, which
-is ``phi = 1.52`` a packet. One of them is the close. The other 0.52 place
-nothing and close nothing: a freed context clears the wait of every waiting
-source, all of them try again, one takes the context and the others fail
-once more, and a record whose close is held back fails without one. Over the
-twelve seeds the input stays between 21.6 and 22.8 whatever the packing, as
-it does when the fit stage decides in every cycle, while an egress limit
-would follow ``32N / (N + 1)`` over 24.2 to 25.5.
-
-The corrected bound is ``in = out <= 32N / (N + phi)`` with ``phi >= 1``
-and ``N = 32 / ((32 - K)(1 - mu))``, ``K <= 23``. The contexts and beats
-alone do not rule out 25 bytes a cycle, because records that join a packet
-opened by another waiting record let ``N`` pass 3.57. The decisions that
-place nothing do: 25 bytes a cycle needs ``phi <= 0.28N``, which is 0.87 to
-1.11 at 3.10 to 3.96 records a packet. Below 3.57 records a packet that is
-less than the close alone, and at 3.96 it leaves about one more failed
-decision in nine packets, against 0.52 a packet in the bench's window.
-
-An idealized fit stage shows that the failed decisions are not what holds
-the stream (run 14, ``make bound``). It places a record in every cycle in
-which any waiting record fits, opens a packet in the same decision, and
-keeps the contexts, the payload buffer and egress as specified. With the
-block's close on demand it carries 22.2 bytes a cycle over seeds 1 to 12,
-close to the 22.1 that the RTL carries on average over its own seeds 1 to
-12, and 23.0 with the best victim that hardware
-could pick (the slot with the fewest buffered records). A close on demand
-comes only once the sources have stopped, and its context returns only
-after egress has read the packet, so egress sends the closed packets as a
-burst and then waits (87% busy). The contexts, the header and egress do
-not cap the stream below 25: a close paced by egress, which closes the
-fullest open packet just early enough that egress never runs dry, carries
-27.3 bytes a cycle at 5.8 records a packet in the same model (28.0 with
-the fewest-buffered victim). The close rule is therefore what sets this
-figure.
+seeded by the window's name) the block takes 25.60 bytes a cycle in and
+sends 25.49 out with 4.32 records a packet, where egress could carry 26.0.
+The figures also move with the simulator's seed, and these are at the seed
+that sign-off uses. With ``+seed=1`` to ``6`` the window takes 25.23 to 26.30
+bytes a cycle in and 25.54 to 26.35 out. The slot check keeps records that
+could only fail out of the fit stage, and the records that still fail are
+mostly those whose slot lost its packet after the check.
 
 Clocks
 ------

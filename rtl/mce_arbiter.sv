@@ -6,7 +6,8 @@
 // A first chunk waits for its registered fit result before the buffer pops,
 // while a later chunk updates its source at the grant and pops as it leaves
 // the A register, which holds control fields only because the beats are read
-// from the buffer until then.
+// from the buffer until then. A first chunk whose slot holds no usable open
+// packet waits for a free context instead of spending a fit decision.
 module mce_arbiter (
   input  logic          clk,
   input  logic          rst,
@@ -18,6 +19,8 @@ module mce_arbiter (
   input  logic [2047:0] head_data,
   input  logic [7:0]    next_valid,
   input  logic [7:0]    next_tail,
+  input  logic [7:0]    second_valid,
+  input  logic [39:0]   second_slot,
   input  logic [2047:0] next_data,
   output logic [15:0]   pop_beats,
 
@@ -25,11 +28,12 @@ module mce_arbiter (
   input  logic [7:0]    cfg_thr_words,
   input  logic [23:0]   ctx_closed,
   input  logic          ctx_free_valid,
+  output logic [4:0]    check_slot,
+  input  logic          check_live,
+  input  logic [4:0]    free_count,
   input  logic          stall,
 
   input  logic          fr_placed,
-  input  logic          fr_opened,
-  input  logic          fr_demand_used,
   input  logic [4:0]    fr_ctx,
   input  logic [6:0]    fr_offset,
 
@@ -41,11 +45,11 @@ module mce_arbiter (
   output logic [3:0]    a_words,
   output logic [4:0]    a_ctx,
   output logic [6:0]    a_offset,
-  output logic          a_demand,
   output logic [7:0]    a_fit_limit_next,
   output logic [7:0]    a_thr_limit,
   output logic [511:0]  a_data,
 
+  output logic [3:0]    wanting,
   output logic          busy
 );
 
@@ -55,7 +59,6 @@ module mce_arbiter (
   logic [SOURCES-1:0] in_record_q;
   logic [SOURCES-1:0] zero_tail_q;
   logic [SOURCES-1:0] waiting_q;
-  logic [SOURCES-1:0] permit_q;
   logic [SOURCES-1:0] inflight_q;
   logic [SOURCES-1:0] urgent_q;
   logic [SOURCES-1:0] urgent_before_q [SOURCES];
@@ -82,7 +85,6 @@ module mce_arbiter (
   logic               a_zero;
   logic               a_two;
   logic               a_tail;
-  logic               a_demand_q;
 
   // Chunk of each source
   logic [SOURCES-1:0] later;
@@ -149,9 +151,28 @@ module mce_arbiter (
     return bits & ~below;
   endfunction
 
+  // Room for a new record
+  // A first chunk whose slot was found without a usable open packet is
+  // granted only while a free context is left for it, so a record that could
+  // only fail spends no decision. Both facts come from registers to keep the
+  // grant short. A head that has not been checked yet is let through while
+  // the A register is empty, so a record to a quiet block keeps its
+  // placement two edges after its first beat.
+  logic [SOURCES-1:0] ready_q;
+  logic [SOURCES-1:0] unchecked_q;
+  logic               room_one_q;
+  logic               room_two_q;
+  logic               a_opener_q;
+  logic               room_free;
+  logic [SOURCES-1:0] blocked;
+
+  // The chunk in the A register takes the second free context if it may open
+  assign room_free = (a_valid_q && a_opener_q) ? room_two_q : room_one_q;
+
   for (genvar i = 0; i < SOURCES; i++) begin : g_request
     assign has_chunk[i] = zero_tail_q[i] || head_valid[i];
     assign masked[i] = inflight_q[i] || waiting_q[i];
+    assign blocked[i] = !in_record_q[i] && (!ready_q[i] || (unchecked_q[i] && a_valid_q)) && !room_free && !ctx_free_valid;
   end
 
   // Urgent sources go in the order in which they became urgent, so the packet
@@ -163,7 +184,7 @@ module mce_arbiter (
   logic [SOURCES-1:0] eligible_upper;
 
   assign advance = !stall;
-  assign eligible = has_chunk & ~masked;
+  assign eligible = has_chunk & ~masked & ~blocked;
   assign urgent_eligible = eligible & urgent_q & in_record_q;
   assign upper_mask = 8'hff << pointer_q;
   assign eligible_upper = eligible & upper_mask;
@@ -195,7 +216,6 @@ module mce_arbiter (
   logic [3:0]   grant_words;
   logic [4:0]   grant_ctx;
   logic [6:0]   grant_offset;
-  logic         grant_permit;
   logic [7:0]   grant_fit_limit;
   logic [7:0]   grant_thr_limit;
 
@@ -209,7 +229,6 @@ module mce_arbiter (
     grant_words = 4'd0;
     grant_ctx = 5'd0;
     grant_offset = 7'd0;
-    grant_permit = 1'b0;
     grant_fit_limit = 8'd0;
     grant_thr_limit = 8'd0;
     for (int i = 0; i < SOURCES; i++) begin
@@ -223,47 +242,53 @@ module mce_arbiter (
         grant_words = grant_words | words[i];
         grant_ctx = grant_ctx | record_ctx_q[i];
         grant_offset = grant_offset | record_offset_q[i];
-        grant_permit = grant_permit | permit_q[i];
         grant_fit_limit = grant_fit_limit | fit_limit[i];
         grant_thr_limit = grant_thr_limit | thr_limit[i];
       end
     end
   end
 
-  // Room for a close on demand
-  // A close on demand is allowed only while the closed packets are fewer than
-  // the sources owed a context, the chunk in the A register included. The
-  // counts are compared into flops, so they miss the decision of the cycle
-  // before. We keep a second answer with one more close for when that
-  // decision was a close on demand.
-  logic [4:0] closed_count;
-  logic [4:0] owed_count;
-  logic       closed_within_q;
-  logic       closed_below_q;
-  logic       closed_two_below_q;
+  // Free contexts at the next grant, less the chunk in the A register and
+  // the one granted now when they may open, plus the context freed now
+  logic       grant_opener;
+  logic [5:0] free_after;
 
-  always_comb begin
-    closed_count = 5'd0;
-    owed_count = 5'd0;
-    for (int c = 0; c < $bits(ctx_closed); c++) begin
-      closed_count = closed_count + {4'd0, ctx_closed[c]};
-    end
-    for (int i = 0; i < SOURCES; i++) begin
-      owed_count = owed_count + {4'd0, owed_q[i]};
-    end
-  end
+  assign grant_opener = grant_first && !(|(grant & ready_q));
+  assign free_after = {1'b0, free_count} + {5'd0, ctx_free_valid} - {5'd0, a_valid_q && a_opener_q};
 
   always_ff @(posedge clk) begin
-    closed_within_q <= closed_count <= owed_count;
-    closed_below_q <= closed_count < owed_count;
-    closed_two_below_q <= closed_count + 5'd1 < owed_count;
+    if (rst) begin
+      room_one_q <= 1'b0;
+      room_two_q <= 1'b0;
+    end else begin
+      room_one_q <= !free_after[5] && (free_after >= 6'd1);
+      room_two_q <= !free_after[5] && (free_after >= 6'd2);
+    end
+    if (advance) begin
+      a_opener_q <= grant_opener;
+    end
   end
 
+  // Sources that want a context: a head record found without a usable open
+  // packet in its slot, or one that failed its fit. The record at the result
+  // stage counts by its fit result, and a source whose last chunk sits in
+  // the A register is left out, because its head is still that record.
+  logic [3:0] want_count;
+
+  always_comb begin
+    want_count = 4'd0;
+    for (int i = 0; i < SOURCES; i++) begin
+      if (r_valid && (r_source == 3'(i))) begin
+        want_count = want_count + {3'd0, !fr_placed};
+      end else if (has_chunk[i] && !in_record_q[i] && !(a_valid_q && !a_first && a_select[i])) begin
+        want_count = want_count + {3'd0, owed_q[i] || !ready_q[i]};
+      end
+    end
+  end
+
+  assign wanting = want_count;
+
   // A register
-  logic opened_now;
-
-  assign opened_now = r_valid && fr_opened;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       a_valid_q <= 1'b0;
@@ -294,10 +319,8 @@ module mce_arbiter (
       a_words <= grant_words;
       a_ctx <= grant_ctx;
       a_offset <= grant_offset;
-      a_demand_q <= grant_permit || opened_now;
       a_thr_limit <= grant_thr_limit;
     end else begin
-      a_demand_q <= a_demand_q || opened_now;
       a_thr_limit <= (cfg_thr_words > {2'b00, a_length}) ? cfg_thr_words - {2'b00, a_length} : 8'd0;
     end
   end
@@ -316,27 +339,6 @@ module mce_arbiter (
       end
     end
   end
-
-  // The source of a first chunk in the A register is masked, so its owed
-  // bit holds still until the fit result.
-  logic a_owed;
-  logic just_closed;
-  logic room;
-
-  assign a_owed = |(a_select & owed_q);
-  assign just_closed = r_valid && fr_demand_used;
-
-  always_comb begin
-    if (just_closed) begin
-      room = a_owed ? closed_two_below_q : closed_below_q;
-    end else begin
-      room = a_owed ? closed_below_q : closed_within_q;
-    end
-  end
-
-  // A context opened by the chunk one stage ahead restores the permission
-  // before the source state shows it.
-  assign a_demand = (a_demand_q || opened_now) && room;
 
   // Result stage
   always_ff @(posedge clk) begin
@@ -376,6 +378,63 @@ module mce_arbiter (
     assign pop_beats[2*i +: 2] = (first_pop[i] || later_pop[i]) ? {(first_pop[i] ? r_two : a_two), !(first_pop[i] ? r_two : a_two)} : 2'd0;
   end
 
+  // Slot check
+  // The fit table looks up one slot a cycle for us. A head that has not been
+  // checked goes first, in grant order, and otherwise the heads are checked
+  // again in turn, because a slot can gain or lose its open packets at any
+  // edge. A new head is unchecked and counts as ready until then.
+  logic [SOURCES-1:0] check_candidates;
+  logic [SOURCES-1:0] check_new;
+  logic [SOURCES-1:0] check_new_upper;
+  logic [SOURCES-1:0] check_pick;
+  logic [2:0]         check_pointer_q;
+
+  assign check_candidates = head_valid & ~in_record_q;
+  assign check_new = check_candidates & unchecked_q;
+  assign check_new_upper = check_new & upper_mask;
+  assign check_pick = (|check_new_upper) ? lowest_set(check_new_upper) :
+                      (|check_new) ? lowest_set(check_new) : (check_candidates & (8'd1 << check_pointer_q));
+
+  // A one-beat record that leaves the buffer now has its successor checked
+  // from the second entry, ahead of every other check.
+  logic       check_second;
+  logic [4:0] second_slot_result;
+
+  assign second_slot_result = second_slot[r_source*5 +: 5];
+  assign check_second = r_valid && fr_placed && first_done && !r_two && second_valid[r_source];
+
+  always_comb begin
+    check_slot = 5'd0;
+    for (int i = 0; i < SOURCES; i++) begin
+      check_slot = check_slot | (check_pick[i] ? head_slot[i*5 +: 5] : 5'd0);
+    end
+    if (check_second) begin
+      check_slot = second_slot_result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= '1;
+      unchecked_q <= '1;
+      check_pointer_q <= 3'd0;
+    end else begin
+      check_pointer_q <= check_pointer_q + 3'd1;
+      for (int i = 0; i < SOURCES; i++) begin
+        if (check_second && (r_source == 3'(i))) begin
+          ready_q[i] <= check_live;
+          unchecked_q[i] <= 1'b0;
+        end else if ((pop_beats[2*i +: 2] != 2'd0) || !head_valid[i]) begin
+          ready_q[i] <= 1'b1;
+          unchecked_q[i] <= 1'b1;
+        end else if (check_pick[i] && !check_second) begin
+          ready_q[i] <= check_live;
+          unchecked_q[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // A first chunk whose placement closed its packet makes its source urgent
   // at the edge after the close, like every other record in that packet.
   logic [SOURCES-1:0] urgent_next;
@@ -392,7 +451,6 @@ module mce_arbiter (
         in_record_q[i] <= 1'b0;
         zero_tail_q[i] <= 1'b0;
         waiting_q[i] <= 1'b0;
-        permit_q[i] <= 1'b1;
         inflight_q[i] <= 1'b0;
         urgent_q[i] <= 1'b0;
         urgent_before_q[i] <= '0;
@@ -409,9 +467,6 @@ module mce_arbiter (
 
         if (ctx_free_valid) begin
           waiting_q[i] <= 1'b0;
-        end
-        if (opened_now) begin
-          permit_q[i] <= 1'b1;
         end
 
         if (later_pop[i]) begin
@@ -433,12 +488,8 @@ module mce_arbiter (
           if (fr_placed) begin
             in_record_q[i] <= !first_done;
             zero_tail_q[i] <= r_tail && !first_done;
-            permit_q[i] <= 1'b1;
           end else begin
             waiting_q[i] <= !(r_freed || ctx_free_valid);
-            if (fr_demand_used) begin
-              permit_q[i] <= 1'b0;
-            end
           end
         end
       end

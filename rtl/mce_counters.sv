@@ -13,7 +13,7 @@ module mce_counters (
   input  logic         evt_record,
   input  logic [4:0]   evt_close_threshold,
   input  logic [4:0]   evt_close_timeout,
-  input  logic         evt_close_demand,
+  input  logic [1:0]   evt_close_demand,
   input  logic [7:0]   evt_truncated,
   input  logic [7:0]   evt_overlong,
   input  logic [7:0]   clear,
@@ -31,7 +31,7 @@ module mce_counters (
   logic        record_q;
   logic [4:0]  close_threshold_q;
   logic [4:0]  close_timeout_q;
-  logic        close_demand_q;
+  logic [1:0]  close_demand_q;
   logic [7:0]  truncated_q;
   logic [7:0]  overlong_q;
   logic [7:0]  clear_q;
@@ -49,7 +49,7 @@ module mce_counters (
       record_q          <= 1'b0;
       close_threshold_q <= 5'd0;
       close_timeout_q   <= 5'd0;
-      close_demand_q    <= 1'b0;
+      close_demand_q    <= 2'd0;
       truncated_q       <= 8'd0;
       overlong_q        <= 8'd0;
       clear_q           <= 8'd0;
@@ -85,7 +85,7 @@ module mce_counters (
   assign increment[2] = {31'd0, record_q};
   assign increment[3] = {27'd0, close_threshold_q};
   assign increment[4] = {27'd0, close_timeout_q};
-  assign increment[5] = {31'd0, close_demand_q};
+  assign increment[5] = {30'd0, close_demand_q};
   assign increment[6] = {28'd0, truncated_sum};
   assign increment[7] = {28'd0, overlong_sum};
 

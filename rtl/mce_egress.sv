@@ -34,6 +34,7 @@ module mce_egress (
   output logic [31:0]  out_tkeep,
   output logic         out_tlast,
 
+  output logic         low,
   output logic         busy,
   output logic         evt_packet,
   output logic [10:0]  evt_bytes
@@ -41,6 +42,7 @@ module mce_egress (
 
   localparam int          QUEUE_DEPTH = 4;
   localparam logic [2:0]  CREDITS     = 3'd5;
+  localparam int          LOW_BEATS   = 5;
 
   // Packet description, taken from the context arrays at the pop
   typedef struct packed {
@@ -255,6 +257,28 @@ module mce_egress (
       end
     end
   end
+
+  // Beats not yet issued, the packet taken now included
+  // Each packet's count saturates at the level, which keeps the adders to
+  // three bits on the pop path.
+  function automatic logic [2:0] beats_few(input logic valid, input logic [5:0] beats_minus_one);
+    if (!valid) begin
+      return 3'd0;
+    end else if (beats_minus_one >= 6'(LOW_BEATS - 1)) begin
+      return 3'(LOW_BEATS);
+    end else begin
+      return beats_minus_one[2:0] + 3'd1;
+    end
+  endfunction
+
+  logic [2:0] current_few;
+  logic [2:0] next_few;
+  logic [2:0] popped_few;
+
+  assign current_few = beats_few(current_valid_q, current_q.beats_last - beat_q);
+  assign next_few = beats_few(next_valid_q, next_q.beats_last);
+  assign popped_few = beats_few(cq_pop, popped.beats_last);
+  assign low = {1'b0, current_few} + {1'b0, next_few} + {1'b0, popped_few} < 4'(LOW_BEATS);
 
   // Row read, one cycle ahead of the SRAM input registers. The read bank goes
   // out one-hot, so each bank's holding register sees its own read straight

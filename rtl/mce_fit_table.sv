@@ -1,10 +1,12 @@
 // Packet contexts, fit loop and completion queue.
 // A first chunk in the A register goes to the open context of its slot with
-// the least room that still fits, or opens the lowest free context, or else
-// closes a packet on demand and waits. The context update and the close of the
-// placed record happen at the same edge, so the next record to that slot sees
-// them. Closed contexts whose words have all been written join the completion
-// queue, which egress reads in completion order.
+// the least room that still fits, or opens the lowest free context. When its
+// slot already has four open packets it closes the fullest of them on demand
+// and waits, and records that wait for a free context get one from closes
+// paced by egress. The context update and the close of the placed record
+// happen at the same edge, so the next record to that slot sees them. Closed
+// contexts whose words have all been written join the completion queue,
+// which egress reads in completion order.
 module mce_fit_table (
   input  logic           clk,
   input  logic           rst,
@@ -17,7 +19,6 @@ module mce_fit_table (
   input  logic [3:0]     a_words,
   input  logic [4:0]     a_ctx,
   input  logic [6:0]     a_offset,
-  input  logic           a_demand,
   input  logic [7:0]     a_fit_limit_next,
   input  logic [7:0]     a_thr_limit,
   input  logic [511:0]   a_data,
@@ -28,8 +29,6 @@ module mce_fit_table (
   input  logic [15:0]    now,
 
   output logic           fr_placed,
-  output logic           fr_opened,
-  output logic           fr_demand_used,
   output logic [4:0]     fr_ctx,
   output logic [6:0]     fr_offset,
   output logic [23:0]    ctx_closed,
@@ -59,11 +58,16 @@ module mce_fit_table (
   input  logic           cq_pop,
   input  logic           ctx_free_valid,
   input  logic [4:0]     ctx_free_ctx,
+  input  logic [3:0]     wanting,
+  input  logic           egress_low,
+  input  logic [4:0]     check_slot,
+  output logic           check_live,
+  output logic [4:0]     free_count,
 
   output logic           evt_record,
   output logic [4:0]     evt_close_threshold,
   output logic [4:0]     evt_close_timeout,
-  output logic           evt_close_demand,
+  output logic [1:0]     evt_close_demand,
   output logic           ctx_in_use,
   output logic [4:0]     ctx_in_use_count,
   output logic           egress_work,
@@ -95,6 +99,8 @@ module mce_fit_table (
   logic [CONTEXTS-1:0] timeout_flag_q;
   logic [CONTEXTS-1:0] queued_q;
   logic [CONTEXTS-1:0] ahead_q [CONTEXTS];
+  logic [CONTEXTS-1:0] feed_flag_q;
+  logic [CONTEXTS-1:0] feed_flag_d;
 
   logic [1:0]  state_d [CONTEXTS];
   logic [7:0]  fill_d [CONTEXTS];
@@ -114,6 +120,8 @@ module mce_fit_table (
   logic [CONTEXTS-1:0] is_closed;
   logic [CONTEXTS-1:0] is_draining;
   logic [CONTEXTS-1:0] open_usable;
+  logic [CONTEXTS-1:0] open_idle;
+  logic [CONTEXTS-1:0] owed;
   logic [CONTEXTS-1:0] flag_close;
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_decode
@@ -121,8 +129,8 @@ module mce_fit_table (
     assign is_open[c] = state_q[c] == STATE_OPEN;
     assign is_closed[c] = state_q[c] == STATE_CLOSED;
     assign is_draining[c] = state_q[c] == STATE_DRAINING;
-    assign flag_close[c] = is_open[c] && (threshold_flag_q[c] || timeout_flag_q[c]);
-    assign open_usable[c] = is_open[c] && !threshold_flag_q[c] && !timeout_flag_q[c];
+    assign flag_close[c] = is_open[c] && (threshold_flag_q[c] || timeout_flag_q[c] || feed_flag_q[c]);
+    assign open_usable[c] = is_open[c] && !threshold_flag_q[c] && !timeout_flag_q[c] && !feed_flag_q[c];
   end
 
   // Fit test
@@ -173,7 +181,7 @@ module mce_fit_table (
     .fill      (fill_flat),
     .fit_mask  (fits),
     .slot_mask (slot_open),
-    .open_mask (open_usable),
+    .open_mask (open_idle),
     .fit_pick  (fit_pick),
     .slot_pick (slot_pick),
     .open_pick (open_pick)
@@ -244,28 +252,22 @@ module mce_fit_table (
   // Placement
   logic any_fit;
   logic any_free;
-  logic any_slot_open;
-  logic any_open;
   logic can_open;
   logic open_new;
   logic demand_close;
   logic [CONTEXTS-1:0] place_fit;
   logic [CONTEXTS-1:0] place_open;
-  logic [CONTEXTS-1:0] demand_pick;
   logic [CONTEXTS-1:0] close_demand;
   logic [CONTEXTS-1:0] close_placed;
 
   assign any_fit = |fits;
   assign any_free = |is_free;
-  assign any_slot_open = |slot_open;
-  assign any_open = |open_usable;
   assign can_open = any_free && !slot_full;
   assign open_new = first_chunk && !any_fit && can_open;
-  assign demand_close = first_chunk && !any_fit && !can_open && a_demand && any_open;
+  assign demand_close = first_chunk && !any_fit && slot_full;
   assign place_fit = first_chunk ? fit_pick : '0;
   assign place_open = open_new ? lowest_free : '0;
-  assign demand_pick = any_slot_open ? slot_pick : open_pick;
-  assign close_demand = demand_close ? demand_pick : '0;
+  assign close_demand = demand_close ? slot_pick : '0;
   assign close_placed = (place_fit & threshold_hit) | (threshold_at_open ? place_open : '0);
 
   // Words held and written this cycle
@@ -515,7 +517,7 @@ module mce_fit_table (
         if (timeout_flag_q[c] && !threshold_flag_q[c]) begin
           reason_d[c] = REASON_TIMEOUT;
         end
-        if (close_demand[c]) begin
+        if (close_demand[c] || (feed_flag_q[c] && !threshold_flag_q[c] && !timeout_flag_q[c])) begin
           reason_d[c] = REASON_DEMAND;
         end
       end
@@ -532,6 +534,69 @@ module mce_fit_table (
       end else begin
         fill_ok_d[c] = fill_q[c] <= a_fit_limit_next;
       end
+    end
+  end
+
+  // Close to feed egress
+  // When more sources want a context than there are contexts free, draining,
+  // flagged or closed with no record in progress, and egress is about to run
+  // out of beats, we flag the fullest open packet and close it at the next
+  // edge like a threshold close. A further flag waits until egress takes that
+  // packet, because the level counts it only from then.
+  // A packet that waits for later chunks of a record is never flagged, never
+  // holds back a flag and counts with the open packets, because the host can
+  // pause inside the record for any time.
+  logic [CONTEXTS-1:0] in_progress_q;
+  logic [CONTEXTS-1:0] in_progress_d;
+  logic                placed_partial;
+  logic [4:0]          kept_count;
+  logic [4:0]          kept_q;
+  logic                feed_need_q;
+  logic                egress_low_q;
+  logic                feed_fire;
+
+  assign placed_partial = a_length != {2'b00, a_words};
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_progress
+    assign owed[c] = added_q[c] || (pending_q[c] != 8'd0);
+    assign in_progress_d[c] = (placed_partial && (place_fit[c] || place_open[c])) || (in_progress_q[c] && owed[c]);
+    assign open_idle[c] = open_usable[c] && !in_progress_q[c];
+  end
+
+  always_comb begin
+    kept_count = 5'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      kept_count = kept_count + {4'd0, open_usable[c] || (is_closed[c] && in_progress_q[c])};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_progress_q <= '0;
+      kept_q <= 5'd0;
+      feed_need_q <= 1'b0;
+      egress_low_q <= 1'b0;
+    end else begin
+      in_progress_q <= in_progress_d;
+      kept_q <= kept_count;
+      feed_need_q <= {1'b0, kept_q} + {2'b00, wanting} > 6'(CONTEXTS);
+      egress_low_q <= egress_low;
+    end
+  end
+
+  assign feed_fire = feed_need_q && egress_low_q && !(|feed_flag_q) && !(|(is_closed & ~in_progress_q));
+
+  assign feed_flag_d = feed_fire ? open_pick : '0;
+
+  // Slot check and free contexts for the arbiter
+  always_comb begin
+    check_live = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      check_live = check_live | (open_usable[c] && (slot_q[c] == check_slot));
+    end
+    free_count = 5'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      free_count = free_count + {4'd0, is_free[c]};
     end
   end
 
@@ -566,6 +631,7 @@ module mce_fit_table (
     if (rst) begin
       threshold_flag_q <= '0;
       timeout_flag_q <= '0;
+      feed_flag_q <= '0;
       queued_q <= '0;
       head_q <= '0;
       joined_q <= '0;
@@ -573,6 +639,7 @@ module mce_fit_table (
     end else begin
       threshold_flag_q <= threshold_flag_d;
       timeout_flag_q <= timeout_flag_d;
+      feed_flag_q <= feed_flag_d;
       queued_q <= queued_d;
       head_q <= head_d;
       joined_q <= completing;
@@ -646,8 +713,6 @@ module mce_fit_table (
       f_words <= a_words;
       f_data <= a_data;
       fr_placed <= chunk_moves;
-      fr_opened <= a_first && !any_fit && can_open;
-      fr_demand_used <= a_first && !any_fit && !can_open && a_demand && any_open;
       fr_ctx <= chunk_ctx;
       fr_offset <= chunk_offset;
     end
@@ -658,6 +723,7 @@ module mce_fit_table (
   logic [4:0] threshold_flag_closes;
   logic       threshold_placed_close;
   logic [4:0] timeout_closes;
+  logic       feed_close;
   logic [4:0] contexts_used;
 
   always_comb begin
@@ -671,19 +737,21 @@ module mce_fit_table (
     end
   end
 
+  assign feed_close = |(is_open & feed_flag_q & ~threshold_flag_q & ~timeout_flag_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       evt_record <= 1'b0;
       threshold_flag_closes <= 5'd0;
       threshold_placed_close <= 1'b0;
       evt_close_timeout <= 5'd0;
-      evt_close_demand <= 1'b0;
+      evt_close_demand <= 2'd0;
     end else begin
       evt_record <= first_chunk && (any_fit || can_open);
       threshold_flag_closes <= threshold_closes;
       threshold_placed_close <= |close_placed;
       evt_close_timeout <= timeout_closes;
-      evt_close_demand <= demand_close;
+      evt_close_demand <= {1'b0, demand_close} + {1'b0, feed_close};
     end
   end
 
@@ -693,7 +761,7 @@ module mce_fit_table (
   assign ctx_in_use = |(~is_free);
   assign ctx_in_use_count = contexts_used;
   assign egress_work = |(is_closed | is_draining);
-  assign busy = f_valid || evt_record || (threshold_flag_closes != 5'd0) || threshold_placed_close || (evt_close_timeout != 5'd0) || evt_close_demand || (|added_q);
+  assign busy = f_valid || evt_record || (threshold_flag_closes != 5'd0) || threshold_placed_close || (evt_close_timeout != 5'd0) || (evt_close_demand != 2'd0) || (|added_q);
 
   assign ctx_closed = is_closed;
 

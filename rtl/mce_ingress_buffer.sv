@@ -26,6 +26,8 @@ module mce_ingress_buffer #(
   output logic         next_valid,
   output logic         next_tail,
   output logic [255:0] next_data,
+  output logic         second_valid,
+  output logic [4:0]   second_slot,
   input  logic [1:0]   pop_beats,
 
   output logic         busy,
@@ -216,6 +218,8 @@ module mce_ingress_buffer #(
   assign next_valid = valid_q[1] && !first_q[1];
   assign next_tail = tail_q[1];
   assign next_data = data_q[1];
+  assign second_valid = valid_q[1];
+  assign second_slot = slot_q[1];
 
   assign busy = (|valid_q) || dropping_q || evt_truncated || evt_overlong;
 

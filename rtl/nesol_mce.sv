@@ -135,6 +135,8 @@ module nesol_mce #(
   logic [2047:0] head_data;
   logic [7:0]    next_valid;
   logic [7:0]    next_tail;
+  logic [7:0]    second_valid;
+  logic [39:0]   second_slot;
   logic [2047:0] next_data;
   logic [15:0]   pop_beats;
   logic [7:0]    ingress_busy;
@@ -150,7 +152,6 @@ module nesol_mce #(
   logic [3:0]    a_words;
   logic [4:0]    a_ctx;
   logic [6:0]    a_offset;
-  logic          a_demand;
   logic [7:0]    a_fit_limit_next;
   logic [7:0]    a_thr_limit;
   logic [511:0]  a_data;
@@ -158,8 +159,6 @@ module nesol_mce #(
 
   // Fit result back to the arbiter
   logic          fr_placed;
-  logic          fr_opened;
-  logic          fr_demand_used;
   logic [4:0]    fr_ctx;
   logic [6:0]    fr_offset;
   logic [23:0]   ctx_closed;
@@ -218,7 +217,12 @@ module nesol_mce #(
   logic          evt_record;
   logic [4:0]    evt_close_threshold;
   logic [4:0]    evt_close_timeout;
-  logic          evt_close_demand;
+  logic [1:0]    evt_close_demand;
+  logic [3:0]    wanting;
+  logic [4:0]    check_slot;
+  logic          check_live;
+  logic [4:0]    free_count;
+  logic          egress_low;
   logic          evt_packet;
   logic [10:0]   evt_bytes;
 
@@ -435,6 +439,8 @@ module nesol_mce #(
       .head_data     (head_data[i*256 +: 256]),
       .next_valid    (next_valid[i]),
       .next_tail     (next_tail[i]),
+      .second_valid  (second_valid[i]),
+      .second_slot   (second_slot[i*5 +: 5]),
       .next_data     (next_data[i*256 +: 256]),
       .pop_beats     (pop_beats[i*2 +: 2]),
       .busy          (ingress_busy[i]),
@@ -454,16 +460,19 @@ module nesol_mce #(
     .head_data      (head_data),
     .next_valid     (next_valid),
     .next_tail      (next_tail),
+    .second_valid   (second_valid),
+    .second_slot    (second_slot),
     .next_data      (next_data),
     .pop_beats      (pop_beats),
     .cfg_mtu_words  (cfg_mtu_words),
     .cfg_thr_words  (cfg_thr_words),
     .ctx_closed     (ctx_closed),
     .ctx_free_valid (ctx_free_valid),
+    .check_slot     (check_slot),
+    .check_live     (check_live),
+    .free_count     (free_count),
     .stall          (stall),
     .fr_placed      (fr_placed),
-    .fr_opened      (fr_opened),
-    .fr_demand_used (fr_demand_used),
     .fr_ctx         (fr_ctx),
     .fr_offset      (fr_offset),
     .a_valid        (a_valid),
@@ -474,10 +483,10 @@ module nesol_mce #(
     .a_words        (a_words),
     .a_ctx          (a_ctx),
     .a_offset       (a_offset),
-    .a_demand       (a_demand),
     .a_fit_limit_next (a_fit_limit_next),
     .a_thr_limit    (a_thr_limit),
     .a_data         (a_data),
+    .wanting        (wanting),
     .busy           (arbiter_busy)
   );
 
@@ -493,7 +502,6 @@ module nesol_mce #(
     .a_words             (a_words),
     .a_ctx               (a_ctx),
     .a_offset            (a_offset),
-    .a_demand            (a_demand),
     .a_fit_limit_next    (a_fit_limit_next),
     .a_thr_limit         (a_thr_limit),
     .a_data              (a_data),
@@ -502,8 +510,6 @@ module nesol_mce #(
     .cfg_timeout         (cfg_timeout),
     .now                 (now),
     .fr_placed           (fr_placed),
-    .fr_opened           (fr_opened),
-    .fr_demand_used      (fr_demand_used),
     .fr_ctx              (fr_ctx),
     .fr_offset           (fr_offset),
     .ctx_closed          (ctx_closed),
@@ -530,6 +536,11 @@ module nesol_mce #(
     .cq_pop              (cq_pop),
     .ctx_free_valid      (ctx_free_valid),
     .ctx_free_ctx        (ctx_free_ctx),
+    .wanting             (wanting),
+    .egress_low          (egress_low),
+    .check_slot          (check_slot),
+    .check_live          (check_live),
+    .free_count          (free_count),
     .evt_record          (evt_record),
     .evt_close_threshold (evt_close_threshold),
     .evt_close_timeout   (evt_close_timeout),
@@ -609,6 +620,7 @@ module nesol_mce #(
     .out_tdata      (out_tdata),
     .out_tkeep      (out_tkeep),
     .out_tlast      (out_tlast),
+    .low            (egress_low),
     .busy           (egress_busy),
     .evt_packet     (evt_packet),
     .evt_bytes      (evt_bytes)
