@@ -227,3 +227,14 @@ means the stage was not reached or the figure was not measured.
      - -
      - 10,086 (synthesis)
      - :doc:`20_close_paced`
+   * - 21
+     - bench and floorplan of zero chunks of up to three rows for records
+       cut by an early ``tlast``, on the paced close; packets of cut records
+       16 to 19 cycles against 20 to 23, 53.07% utilization; not adopted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,140 (synthesis)
+     - :doc:`21_zero_rows`
