@@ -280,7 +280,8 @@ least five edges before the beat itself is transferred, so the context is
 free at least four edges before the packet's last beat is transferred.
 
 In a block with no other traffic, a record whose first beat is accepted at
-edge ``t`` is placed at edge ``t + 2``. A packet that this record closes by
+edge ``t`` is placed at edge ``t + 2`` when it fits an open packet of its slot
+or a context is free. A packet that this record closes by
 threshold therefore carries ``t + 2`` as its close time. The words of a
 one-beat record accepted at edge ``t`` are written at edge ``t + 4``, so a
 packet that such a record closes is complete at ``t + 4``. "No other
@@ -325,8 +326,9 @@ Closing
        `Closes paced by egress`_. When several packets are equally full,
        the choice is free.
 
-A record that waits is placed once a context frees; its port's later records
-wait behind it. A packet that is closed takes no more records. It may still
+A record that finds no place waits, and its port's later records wait behind
+it. It is decided again at once when a context is free after its decision (as
+after a close of its full slot), and otherwise when a context frees. A packet that is closed takes no more records. It may still
 be receiving words of records already placed; it completes when they are
 written.
 
@@ -346,7 +348,9 @@ has found that the record's slot has no usable open packet. The block checks
 the slot of one head record a cycle, and a port counts as wanting from the
 edge that ends the check, or from the edge of the decision that finds no
 place. A record behind a one-beat record in the same buffer is checked in the
-cycle after the decision that places that record. Any other record is
+cycle after the decision that places that record. A record behind a record
+cut short by an early ``tlast`` is checked only once the last zero chunk of
+that record has been granted, and counts from then. Any other record is
 checked in the cycle after its first beat reaches the head of its buffer
 when no other head waits for its first check. Heads that wait together are
 checked one a cycle in an order that follows the block's internal grant
@@ -383,13 +387,17 @@ The fullest open packet that holds no record in progress is then flagged at
 edge ``X - 1`` and closes at edge ``X``, with close time ``X`` and reason
 demand. It takes no record at edge ``X``, and it holds a record in progress
 only when one was placed in it at edge ``X - 1``. CLOSE_DEMAND counts the
-close at edge ``X``. A close of a full slot can fall at the same edge, so
-CLOSE_DEMAND can grow by two at one edge. Because egress counts a packet
+close at edge ``X``. When the packet also reaches its threshold or timeout
+at edge ``X - 1``, it closes at ``X`` with that reason instead, and
+CLOSE_DEMAND does not count it. A close of a full slot can fall at the same
+edge, so CLOSE_DEMAND can grow by two at one edge. Because egress counts a packet
 from the edge at which it takes it, the next paced close can follow four
 edges after the last.
 
-A record whose slot has been found without a usable open packet is decided
-only while a context is free, or in the cycle in which egress frees one. A
+A record whose slot has been found without a usable open packet enters the
+fit stage only while a context is free, or in the cycle in which egress frees
+one. A record ahead of it in the fit stage can still take that context, and
+the record then waits without closing a packet. A
 record that reaches the head of its buffer while no chunk is in the A
 register is decided before its check, so a record in a block with no other
 traffic is still placed two edges after its first beat.
@@ -453,10 +461,17 @@ A packet's close-to-egress latency runs from its start event to the edge at
 which its first beat is transferred on the egress port. The start event is
 the later of the edge at which the packet was closed (the close time in its
 header) and the edge at which the last beat of any of its records was
-accepted. When the egress port is idle at the start event (every earlier
-packet has been transferred and ``out_tready`` stays high), the latency is
-at most 16 cycles, unless the packet holds a record cut short by an early
-``tlast``. The zero words of such a record are written after its last beat,
+accepted. When the egress port is idle at the start event, no other packet
+leaves ahead of it and ``out_tready`` stays high, the latency is at most 16
+cycles, unless the packet holds a record cut short by an early ``tlast``.
+Packets leave in the order in which they become complete, so a packet that
+is closed around the start event and completes first, paced by egress or by
+threshold while the last words of this packet are still being written,
+leaves ahead of it, and the packet waits for that packet's beats as well.
+With a 106-word packet closed paced by egress one edge after the start
+event, the first beat left 35 cycles after the start event. This misses the
+specification's 16 cycles for a packet whose start event finds egress idle,
+and is listed in ``signoff/pending``. The zero words of such a record are written after its last beat,
 up to eight words a cycle, and the packet waits for them, so its latency can
 exceed 16 cycles. Four 32-word records cut on their first beat in one packet
 take 20 cycles, five 25-word records 23, and bursts of such records up to

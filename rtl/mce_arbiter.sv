@@ -489,7 +489,10 @@ module mce_arbiter (
             in_record_q[i] <= !first_done;
             zero_tail_q[i] <= r_tail && !first_done;
           end else begin
-            waiting_q[i] <= !(r_freed || ctx_free_valid);
+            // A record that closed a packet of its full slot while contexts
+            // stand free is decided again at once, because egress may never
+            // free one while the slot's packets wait for paused hosts.
+            waiting_q[i] <= !(r_freed || ctx_free_valid || (free_count != 5'd0));
           end
         end
       end
