@@ -168,6 +168,7 @@ module nesol_mce_tb;
   int quiet_key[$];
   longint quiet_first[$];
   longint last_transfer_edge;
+  longint transfer_log[$];
 
   // Throughput and latency
   longint in_payload_bytes;
@@ -177,12 +178,11 @@ module nesol_mce_tb;
   int truncated_latency_max;
   int truncated_latency_samples;
 
-  // Close-to-egress bound of a packet that holds a truncated record, a
-  // known miss of the 16-cycle bound. Every zero chunk still owed when the
-  // packet closes delays its last row by one edge. The bound is the worst
-  // figure measured, in 1,500 truncated bursts of the latency run at each
-  // of seeds 1 to 12, so that it cannot grow unnoticed.
-  localparam int TRUNCATED_LATENCY = 26;
+  // Close-to-egress bound of a packet that may still owe zero words of a cut
+  // record at its start event, a known miss of the 16-cycle bound. Each zero
+  // chunk still owed delays its last row by one edge. The bound is the worst
+  // figure that the latency run measured at seeds 1 to 12.
+  localparam int TRUNCATED_LATENCY = 20;
 
   function automatic record_plan_t plan_record(int slot, int length);
     record_plan_t plan;
@@ -213,8 +213,8 @@ module nesol_mce_tb;
 
   // Slots and lengths of a measured stream come from a generator of the
   // bench's own, seeded from the window's name at its start. A window then
-  // carries the same traffic under every simulator seed, so that a figure
-  // held to a measured floor can be repeated; +seed=N gives other traffic.
+  // carries the same traffic under every simulator seed, and +seed=N gives
+  // other traffic.
   bit stream_seeded;
   longint unsigned stream_state;
   int stream_base;
@@ -440,9 +440,32 @@ module nesol_mce_tb;
   logic [31:0] held_tkeep;
   logic held_tlast;
 
-  function automatic bit holds_truncated(mce_packet packet);
+  // A cut record has written its zero words by 16 edges after its last beat
+  // when no beat of another record is accepted and no egress beat is
+  // transferred from 16 edges before its first beat to that edge. Only the
+  // logs of the last 4,000 edges are kept, so older records count as owing.
+  function automatic bit cut_settled(int key, longint start_event);
+    longint first;
+    longint last;
+    first = scoreboard.records[key].first_edge;
+    last = scoreboard.records[key].last_edge;
+    if (first < 0 || last < 0 || first - QUIET_EDGES < edge_count - 4000 || start_event < last + QUIET_EDGES)
+      return 0;
+    for (int index = accept_log_edge.size() - 1; index >= 0 && accept_log_edge[index] >= first - QUIET_EDGES; index--)
+      if (accept_log_edge[index] <= last + QUIET_EDGES && accept_log_key[index] != key)
+        return 0;
+    for (int index = transfer_log.size() - 1; index >= 0 && transfer_log[index] >= first - QUIET_EDGES; index--)
+      if (transfer_log[index] <= last + QUIET_EDGES)
+        return 0;
+    return 1;
+  endfunction
+
+  // A packet may wait for zero words after its start event only when it
+  // holds a cut record that is not settled by then
+  function automatic bit owes_zero_words(mce_packet packet);
     foreach (packet.keys[index])
-      if (scoreboard.records[packet.keys[index]].data_words < scoreboard.records[packet.keys[index]].length)
+      if (scoreboard.records[packet.keys[index]].data_words < scoreboard.records[packet.keys[index]].length &&
+          !cut_settled(packet.keys[index], packet.start_event))
         return 1;
     return 0;
   endfunction
@@ -503,11 +526,11 @@ module nesol_mce_tb;
         else if (last_packet_end <= packet.start_event && last_ready_low_edge <= packet.start_event) begin
           int latency;
           latency = int'(packet_first_edge - packet.start_event);
-          if (holds_truncated(packet)) begin
+          if (owes_zero_words(packet)) begin
             truncated_latency_samples++;
             if (latency > truncated_latency_max) truncated_latency_max = latency;
             if (latency > TRUNCATED_LATENCY)
-              report_error($sformatf("packet %0d of slot %0d holds a truncated record: first beat at edge %0d, %0d cycles after its start event at %0d with egress idle, above %0d, the listed figure of a known miss",
+              report_error($sformatf("packet %0d of slot %0d may owe zero words: first beat at edge %0d, %0d cycles after its start event at %0d with egress idle, above %0d, the listed figure of a known miss",
                                      packet.number, packet.slot, packet_first_edge - scoreboard.r0_edge, latency,
                                      packet.start_event - scoreboard.r0_edge, TRUNCATED_LATENCY));
           end else begin
@@ -898,6 +921,8 @@ module nesol_mce_tb;
       void'(accept_log_edge.pop_front());
       void'(accept_log_key.pop_front());
     end
+    while (transfer_log.size() > 0 && transfer_log[0] < edge_number - 4096)
+      void'(transfer_log.pop_front());
     while (quiet_first.size() > 0 && quiet_first[0] + QUIET_EDGES / 2 <= edge_number) begin
       int key;
       longint first;
@@ -984,6 +1009,7 @@ module nesol_mce_tb;
         report_error("out_tvalid or the beat changed before out_tready");
       if (out_tvalid_sample && out_tready) begin
         last_transfer_edge = edge_number;
+        transfer_log.push_back(edge_number);
         egress_beat(edge_number);
       end
       out_held = out_tvalid_sample && !out_tready;
@@ -1280,36 +1306,10 @@ module nesol_mce_tb;
       report_error($sformatf("%s: %0.2f bytes per cycle in and %0.2f out, below 25", name, in_rate, out_rate));
   endtask
 
-  // Streams known to stay below 25 bytes per cycle. Each is held to its
-  // listed figures, its measured ones at the sign-off seed rounded down to
-  // 0.1, so that it cannot get worse unnoticed. A figure that meets 25 is
-  // listed as 25.
-  function automatic bit known_miss(string name, output real in_floor, output real out_floor);
-    case (name)
-      "size32_slots24": begin in_floor = 18.2; out_floor = 19.6; end
-      "size32_slots28": begin in_floor = 22.9; out_floor = 22.7; end
-      "allslots32": begin in_floor = 22.0; out_floor = 22.2; end
-      "size40_slots24": begin in_floor = 21.3; out_floor = 21.0; end
-      "size40_slots32": begin in_floor = 23.7; out_floor = 23.9; end
-      "size48_slots24": begin in_floor = 25.0; out_floor = 23.7; end
-      default: return 0;
-    endcase
-    return 1;
-  endfunction
-
   // Window of a stream that the throughput requirement covers
   task automatic measure_stream(string name, int warmup = 500, int window = 2000, bit show_packing = 0);
-    real in_floor;
-    real out_floor;
     seed_stream(name);
-    measure(name, warmup, window, 0, show_packing);
-    if (known_miss(name, in_floor, out_floor)) begin
-      if (window_in_rate < in_floor || window_out_rate < out_floor)
-        report_error($sformatf("%s: %0.2f bytes per cycle in and %0.2f out, below %0.1f and %0.1f, the listed figures of a known miss",
-                               name, window_in_rate, window_out_rate, in_floor, out_floor));
-    end else if (window_in_rate < 25.0 || window_out_rate < 25.0)
-      report_error($sformatf("%s: %0.2f bytes per cycle in and %0.2f out, below 25", name, window_in_rate,
-                             window_out_rate));
+    measure(name, warmup, window, 1, show_packing);
   endtask
 
   // One record size from every source over 1 to 32 slots, each record to a
@@ -1998,12 +1998,47 @@ module nesol_mce_tb;
     latency_part_end();
   endtask
 
+  // A cut record that has written its zero words before its packet closes
+  // leaves that packet to the 16-cycle bound. The cut record goes alone into
+  // an empty block, and 40 quiet edges later a four-word record to its slot
+  // reaches the threshold and closes the packet at its placement.
+  task automatic settled_truncated_packet(int length, int last_beat);
+    record_plan_t plan;
+    int cut_key;
+    int closing_key;
+    int samples;
+    int truncated_samples;
+    mce_packet packet;
+    configure(1024, 8 * (length + 4), 65535);
+    burst_quiet(QUIET_EDGES);
+    plan = plan_record(0, length);
+    plan.early_beat = last_beat;
+    send_record(1, plan, cut_key);
+    while (!host_idle(1)) step();
+    step(40);
+    samples = latency_samples;
+    truncated_samples = truncated_latency_samples;
+    send_record(2, plan_record(0, 4), closing_key);
+    wait_delivered(closing_key, 500);
+    packet = packet_of(closing_key);
+    if (packet == null) return;
+    if (packet.keys.size() != 2 || packet.reason != REASON_THRESHOLD || latency_samples != samples + 1 ||
+        truncated_latency_samples != truncated_samples)
+      report_error($sformatf("bench: the packet of a settled cut record of %0d words was not measured against 16 cycles",
+                             length));
+    else
+      $display("FIGURE settled_%0dx%0d_beat%0d_close_to_egress_cycles %0d", 1, length, last_beat,
+               int'(packet.first_out_edge - packet.start_event));
+  endtask
+
   // Packets of truncated records, directed and in random bursts
   task automatic truncated_latency();
     int cases [7][2] = '{'{2, 32}, '{3, 32}, '{4, 32}, '{5, 25}, '{2, 16}, '{4, 16}, '{8, 16}};
     foreach (cases[index])
       for (int last_beat = 0; last_beat < 2; last_beat++)
         truncated_packet(cases[index][0], cases[index][1], last_beat);
+    settled_truncated_packet(32, 0);
+    settled_truncated_packet(25, 1);
     truncated_bursts();
     configure(1024, 896, 65535);
   endtask
@@ -2042,26 +2077,118 @@ module nesol_mce_tb;
 
   // The lowest contexts, every one by default, hold one packet each of 784 to
   // 848 bytes, in slots 0 up
+  int open_fill [int];
+
   task automatic fill_contexts(int count = CONTEXTS);
+    open_fill.delete();
     for (int slot = 0; slot < count; slot++) begin
       host_queue[slot % SOURCES].push_back(plan_record(slot, 25));
       host_queue[slot % SOURCES].push_back(plan_record(slot, 25));
       host_queue[slot % SOURCES].push_back(plan_record(slot, 25));
       host_queue[slot % SOURCES].push_back(plan_record(slot, 23 + slot % 9));
+      open_fill[slot] = 98 + slot % 9;
     end
     while (!hosts_idle()) step();
     step(40);
     check_status(count);
+    clear_close_demand();
+  endtask
+
+  task automatic clear_close_demand();
     csr_write(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 0);
     scoreboard.clear_counter(COUNTER_CLOSE_DEMAND);
   endtask
 
+  // Slot 0 holds four packets of 104 to 107 words, and slots 4 to 23 one
+  // packet each of 108 to 127 words, so every context is in use and no
+  // record of 25 words or more fits slot 0. Best fit fills slot 0's packets
+  // one after the other because each last record fits none of the earlier.
+  task automatic fill_full_slot();
+    int last_words [4] = '{26, 27, 28, 29};
+    open_fill.delete();
+    foreach (last_words[index]) begin
+      repeat (3) host_queue[0].push_back(plan_record(0, 26));
+      host_queue[0].push_back(plan_record(0, last_words[index]));
+    end
+    for (int slot = 4; slot < CONTEXTS; slot++) begin
+      repeat (3) host_queue[slot % SOURCES].push_back(plan_record(slot, 32));
+      host_queue[slot % SOURCES].push_back(plan_record(slot, 8 + slot));
+      open_fill[slot] = 104 + slot;
+    end
+    while (!hosts_idle()) step();
+    step(40);
+    check_status(CONTEXTS);
+    clear_close_demand();
+  endtask
+
+  // Packets closed on demand from one edge up to another, in the order of
+  // their closes
+  mce_packet demand_found[$];
+
+  function automatic void find_demand_closes(longint from_edge, longint to_edge = 64'sh7FFF_FFFF_FFFF);
+    demand_found.delete();
+    foreach (delivered_log[index])
+      if (delivered_log[index].reason == REASON_DEMAND && delivered_log[index].close_edge >= from_edge &&
+          delivered_log[index].close_edge <= to_edge)
+        demand_found.push_back(delivered_log[index]);
+    for (int pass = 0; pass < demand_found.size(); pass++)
+      for (int index = 1; index < demand_found.size() - pass; index++)
+        if (demand_found[index].close_edge < demand_found[index - 1].close_edge) begin
+          mce_packet swap;
+          swap = demand_found[index];
+          demand_found[index] = demand_found[index - 1];
+          demand_found[index - 1] = swap;
+        end
+  endfunction
+
+  // A paced close takes one of the fullest open packets with no record in
+  // progress. The packet leaves the list of open ones once checked.
+  function automatic void check_victim(mce_packet packet, string name, int skip_slot = -1);
+    int fullest;
+    fullest = -1;
+    foreach (open_fill[slot])
+      if (slot != skip_slot && open_fill[slot] > fullest)
+        fullest = open_fill[slot];
+    if (!open_fill.exists(packet.slot) || open_fill[packet.slot] != packet.words || packet.words != fullest)
+      report_error($sformatf("%s: packet %0d of slot %0d with %0d words closed on demand, the fullest open packet holds %0d",
+                             name, packet.number, packet.slot, packet.words, fullest));
+    else
+      open_fill.delete(packet.slot);
+  endfunction
+
+  function automatic void check_close_edge(mce_packet packet, string name, longint expected);
+    if (packet.close_edge != expected)
+      report_error($sformatf("%s: packet %0d of slot %0d closed on demand at %0d, expected %0d", name, packet.number,
+                             packet.slot, packet.close_edge - scoreboard.r0_edge, expected - scoreboard.r0_edge));
+  endfunction
+
+  // RECORDS read once an edge has passed. A read accepted at edge A counts
+  // the records placed up to A - 3.
+  task automatic expect_placed(longint by_edge, longint expected, string name);
+    csr_result_t result;
+    while (edge_count < by_edge + 2) step();
+    csr_access(0, ADDR_COUNTERS + 8'(4 * COUNTER_RECORDS), 0, result);
+    if (result.data !== 32'(expected))
+      report_error($sformatf("%s: RECORDS reads %0d at edge %0d, expected %0d", name, result.data,
+                             result.accept_edge - scoreboard.r0_edge, expected));
+  endtask
+
+  task automatic wait_packets(longint from_edge, int count);
+    int guard;
+    guard = 0;
+    while (packets_since(from_edge) < count && guard < 2000) begin
+      step();
+      guard++;
+    end
+    if (packets_since(from_edge) < count)
+      report_error($sformatf("only %0d of %0d packets left after egress was released", packets_since(from_edge), count));
+  endtask
+
   // Closes on demand: threshold equal to the MTU, traffic over all slots,
-  // and a waiting record that retries while egress is held
+  // and records that wait for a context
   task automatic run_demand();
     profile_t stream;
     logic [31:0] value;
-    longint placed;
     int waiting_key;
     int guard;
 
@@ -2087,9 +2214,7 @@ module nesol_mce_tb;
     flush();
     check_counters();
 
-    // 32-byte records over all 32 slots at the reset register values. More
-    // slots than contexts keep closes on demand frequent, so this window is a
-    // known miss held to its listed figures.
+    // 32-byte records over all 32 slots at the reset register values
     configure(1024, 896, 1024);
 
     // A last grant to port 7 leaves the round-robin pointer at port 0, so
@@ -2107,48 +2232,12 @@ module nesol_mce_tb;
     csr_write(ADDR_THRESHOLD, 1024);
     csr_write(ADDR_TIMEOUT, 65535);
     step(8);
-    fill_contexts();
 
-    // A record to an empty slot closes one packet and then waits for as
-    // long as egress is held
-    ready_hold = 1;
-    send_record(1, plan_record(24, 10), waiting_key);
-    placed = scoreboard.expected_count[COUNTER_RECORDS] - 1;
-    for (int check = 0; check < 8; check++) begin
-      step(250);
-      csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 1);
-      csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_RECORDS), 32'(placed));
-      check_status(CONTEXTS);
-    end
-
-    // A record placed in an open packet opens nothing
-    host_queue[3].push_back(plan_record(5, 4));
-    step(100);
-    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 1);
-    placed = scoreboard.expected_count[COUNTER_RECORDS] - 1;
-    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_RECORDS), 32'(placed));
-
-    // A second waiting record closes one more
-    host_queue[2].push_back(plan_record(25, 12));
-    step(200);
-    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 2);
-    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_RECORDS), 32'(placed));
-    check_status(CONTEXTS);
-
-    // Once egress runs, a record that opens a packet lets the other waiting
-    // record close one more, so three is the most
-    ready_hold = 0;
-    drain_placed();
-    step(100);
-    csr_read(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), value);
-    if (value < 2 || value > 3)
-      report_error($sformatf("CLOSE_DEMAND reads %0d after release, expected 2 or 3", value));
-    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_RECORDS), 32'(scoreboard.expected_count[COUNTER_RECORDS]));
-    flush();
-    check_counters();
+    paced_close_example(1, 2, 3);
+    paced_close_example(6, 0, 4);
 
     // A lone waiting record while its closed packet drains slowly: nothing
-    // else opens a packet, so it closes exactly one and takes the freed context
+    // else wants a context, so it closes exactly one and takes the freed one
     fill_contexts();
     ready_percent = 20;
     send_record(4, plan_record(26, 10), waiting_key);
@@ -2169,18 +2258,273 @@ module nesol_mce_tb;
 
     demand_pair(2, 6);
     demand_pair(7, 0);
-    for (int spacing = 0; spacing <= 4; spacing++)
-      demand_spacing(spacing, spacing + 3);
+    full_slot_close(3);
+    full_slot_close(5);
+    paced_and_full_slot();
+    paused_host_close();
     demand_while_draining();
     demand_at_threshold_close();
   endtask
 
-  // Two records that fit nothing and can open nothing, accepted at one edge
-  // from two idle ports. The arbiter grants one source a cycle, so they are
-  // decided at consecutive edges. The first closes a packet on demand. For
-  // the second, that close counts as one more closed packet against the one
-  // port owed a context (its own), so it must wait without a close. Egress
-  // is held, so no context frees and neither record retries.
+  // Closes paced by egress in a full block. Every context holds an open
+  // packet of 98 to 106 words, egress is idle and out_tready is held low. A
+  // one-beat record to an empty slot is checked in the cycle after its first
+  // beat (edge t), so the fullest packet is flagged at t + 3 and closes at
+  // t + 4. Egress then holds six or more beats of that packet left to read,
+  // so a second record to another empty slot closes nothing, and a record
+  // placed in an open packet opens nothing and makes that packet the
+  // fullest. Once out_tready rises, egress sends one beat an edge, so the
+  // read for each beat of the first packet is issued five edges before its
+  // transfer, and fewer than five reads are left after edge e + R - 10 (e the
+  // edge of its first beat, R its rows of payload). Two ports want a context
+  // against one draining packet, so the second close comes at e + R - 7.
+  // Each waiting record is placed once the packet closed for it has freed
+  // its context, at least four edges before that packet's last beat.
+  task automatic paced_close_example(int first_source, int second_source, int other_source);
+    int first_key;
+    int second_key;
+    int joining_key;
+    longint start;
+    longint placed;
+    longint release_edge;
+    longint expected_edge;
+    int rows;
+    mce_packet packet;
+    fill_contexts();
+    start = edge_count;
+    ready_hold = 1;
+    send_record(first_source, plan_record(24, 3), first_key);
+    step(40);
+    send_record(second_source, plan_record(25, 4), second_key);
+    step(40);
+    send_record(other_source, plan_record(5, 4), joining_key);
+    placed = scoreboard.expected_count[COUNTER_RECORDS] - 2;
+    for (int check = 0; check < 3; check++) begin
+      step(150);
+      csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 1);
+      csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_RECORDS), 32'(placed));
+      check_status(CONTEXTS);
+    end
+
+    // Egress runs and each waiting record takes a freed context
+    release_edge = edge_count;
+    ready_hold = 0;
+    wait_packets(release_edge, 1);
+    expect_placed(edge_count, placed + 1, "first waiting record");
+    wait_packets(release_edge, 2);
+    expect_placed(edge_count, placed + 2, "second waiting record");
+    drain_placed();
+    step(100);
+    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 2);
+
+    // Close edges and victims
+    find_demand_closes(start);
+    if (demand_found.size() != 2)
+      report_error($sformatf("paced closes: %0d packets closed on demand, expected 2", demand_found.size()));
+    else begin
+      packet = demand_found[0];
+      check_close_edge(packet, "first paced close", scoreboard.records[first_key].first_edge + 4);
+      check_victim(packet, "first paced close");
+      open_fill[5] += 4;
+      rows = ceil_div(packet.words, 4);
+      if (packet.last_out_edge - packet.first_out_edge != ceil_div(packet.words + HEADER_WORDS, 4) - 1)
+        report_error("bench: the first packet closed on demand did not leave one beat an edge");
+      expected_edge = packet.first_out_edge + rows - 7;
+      packet = demand_found[1];
+      check_close_edge(packet, "second paced close", expected_edge);
+      check_victim(packet, "second paced close");
+    end
+    flush();
+    check_counters();
+  endtask
+
+  // A record that fits none of the four open packets of its slot closes the
+  // fullest of them at its decision, two edges after its first beat in a
+  // quiet block. With every context in use it then waits, and the close
+  // paced by egress adds nothing, because the packet just closed counts
+  // against the one port that wants a context. The record is placed once that
+  // packet has freed its context.
+  task automatic full_slot_close(int source);
+    int key;
+    longint start;
+    longint placed;
+    longint release_edge;
+    mce_packet packet;
+    fill_full_slot();
+    start = edge_count;
+    ready_hold = 1;
+    send_record(source, plan_record(0, 26), key);
+    placed = scoreboard.expected_count[COUNTER_RECORDS] - 1;
+    step(200);
+    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 1);
+    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_RECORDS), 32'(placed));
+    check_status(CONTEXTS);
+    release_edge = edge_count;
+    ready_hold = 0;
+    wait_packets(release_edge, 1);
+    expect_placed(edge_count, placed + 1, "record of a full slot");
+    drain_placed();
+    step(100);
+    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 1);
+    find_demand_closes(start);
+    if (demand_found.size() != 1)
+      report_error($sformatf("full slot: %0d packets closed on demand, expected 1", demand_found.size()));
+    else begin
+      packet = demand_found[0];
+      check_close_edge(packet, "full slot", scoreboard.records[key].first_edge + PLACE_EDGES);
+      if (packet.slot != 0 || packet.words != 107)
+        report_error($sformatf("full slot: packet of slot %0d with %0d words closed on demand, expected slot 0 with 107",
+                               packet.slot, packet.words));
+    end
+    flush();
+    check_counters();
+  endtask
+
+  // A close of a full slot and a close paced by egress at one edge. Slot 0
+  // is full, and port 5 sends a one-beat record to an empty slot at edge t,
+  // which closes the fullest open packet (slot 23) at t + 4 as long as
+  // nothing closed by then waits for egress. Port 2 sends a record that fits
+  // none of slot 0's packets, at an offset from t, and closes slot 0's
+  // fullest at its decision D. With D at t + 3 or later both close, and at
+  // t + 4 both at one edge, which CLOSE_DEMAND counts as two. With D at
+  // t + 2 or earlier, the packet of slot 0 waits for egress, or egress holds
+  // its beats, so the paced close does not come. Both ports then wait.
+  logic [31:0] closes_read;
+
+  task automatic paced_and_full_slot();
+    int offsets [5] = '{-2, -1, 1, 2, 3};
+    bit same_edge;
+    same_edge = 0;
+    foreach (offsets[trial]) begin
+      int paced_key;
+      int full_key;
+      int expected;
+      longint start;
+      longint placed;
+      longint paced_first;
+      longint decision;
+      longint release_edge;
+      mce_packet full_packet;
+      fill_full_slot();
+      start = edge_count;
+      ready_hold = 1;
+      if (offsets[trial] < 0) begin
+        host_queue[2].push_back(plan_record(0, 26));
+        step(-offsets[trial]);
+        host_queue[5].push_back(plan_record(24, 2));
+      end else begin
+        host_queue[5].push_back(plan_record(24, 2));
+        step(offsets[trial]);
+        host_queue[2].push_back(plan_record(0, 26));
+      end
+      while (host_queue[2].size() > 0 || host_queue[5].size() > 0) step();
+      paced_key = host_key[5];
+      full_key = host_key[2];
+      while (scoreboard.records[paced_key].first_edge < 0 || scoreboard.records[full_key].first_edge < 0) step();
+      paced_first = scoreboard.records[paced_key].first_edge;
+      if (scoreboard.records[full_key].first_edge - paced_first != offsets[trial]) begin
+        report_error($sformatf("bench: records of in2 and in5 accepted %0d edges apart, not %0d",
+                               scoreboard.records[full_key].first_edge - paced_first, offsets[trial]));
+        return;
+      end
+      placed = scoreboard.expected_count[COUNTER_RECORDS] - 2;
+      step(200);
+      check_status(CONTEXTS);
+      csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_RECORDS), 32'(placed));
+      csr_read(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), closes_read);
+      release_edge = edge_count;
+      ready_hold = 0;
+      drain_placed();
+      flush();
+      check_counters();
+
+      // The close of slot 0 gives D, which decides whether the paced one comes
+      find_demand_closes(start, release_edge);
+      full_packet = null;
+      foreach (demand_found[index])
+        if (demand_found[index].slot == 0)
+          full_packet = demand_found[index];
+      if (full_packet == null || full_packet.words != 107) begin
+        report_error("full slot and paced close: slot 0's fullest packet was not closed on demand");
+        continue;
+      end
+      decision = full_packet.close_edge;
+      expected = decision >= paced_first + 3 ? 2 : 1;
+      if (demand_found.size() != expected || closes_read != 32'(expected))
+        report_error($sformatf("offset %0d, slot 0 closed at %0d: %0d packets closed on demand and CLOSE_DEMAND %0d while egress was held, expected %0d",
+                               offsets[trial], decision - scoreboard.r0_edge, demand_found.size(), closes_read,
+                               expected));
+      else if (expected == 2)
+        foreach (demand_found[index])
+          if (demand_found[index].slot != 0) begin
+            check_close_edge(demand_found[index], "paced close beside a full slot", paced_first + 4);
+            check_victim(demand_found[index], "paced close beside a full slot");
+            if (demand_found[index].close_edge == decision)
+              same_edge = 1;
+          end
+    end
+    if (!same_edge)
+      report_error("bench: no trial closed a full slot and a packet paced by egress at one edge");
+  endtask
+
+  // A host that pauses inside a record of the fullest packet holds back
+  // neither the paced close nor the waiting record. Every context holds an
+  // open packet of 98 to 106 words, and port 0 sends a 12-word record to
+  // slot 8, which makes that packet the fullest and holds a record in
+  // progress while its host pauses for 3,000 cycles after beat 0. Port 1
+  // then sends a record to an empty slot at edge t. The fullest other packet
+  // closes at t + 4 and, with egress idle, leaves within 16 cycles. Its
+  // context frees at least four edges before its last beat, when the record
+  // of port 1 is placed.
+  task automatic paused_host_close();
+    int paused_key;
+    int waiting_key;
+    longint start;
+    longint placed;
+    longint bound;
+    record_plan_t plan;
+    mce_packet packet;
+    fill_contexts();
+    start = edge_count;
+    plan = plan_record(8, 12);
+    plan.stall_beat = 1;
+    plan.stall_cycles = 3000;
+    host_queue[0].push_back(plan);
+    while (host_queue[0].size() > 0 || host_beat[0] == 0) step();
+    paused_key = host_key[0];
+    open_fill[8] += 12;
+    step(20);
+    send_record(1, plan_record(24, 4), waiting_key);
+    placed = scoreboard.expected_count[COUNTER_RECORDS];
+    bound = scoreboard.records[waiting_key].first_edge + 4 + 16 + ceil_div(106 + HEADER_WORDS, 4) - 1 - 4;
+    expect_placed(bound, placed, "record behind a paused host");
+
+    // The paused record's packet stays open while the host pauses
+    for (int check = 0; check < 5; check++) begin
+      csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 1);
+      check_status(CONTEXTS);
+      step(500);
+    end
+    if (scoreboard.records[paused_key].last_edge >= 0)
+      report_error("bench: the paused host ended its record early");
+    drain_placed();
+    flush();
+    check_counters();
+    find_demand_closes(start);
+    if (demand_found.size() != 1)
+      report_error($sformatf("paused host: %0d packets closed on demand, expected 1", demand_found.size()));
+    else begin
+      packet = demand_found[0];
+      check_close_edge(packet, "paused host", scoreboard.records[waiting_key].first_edge + 4);
+      check_victim(packet, "paused host", 8);
+    end
+  endtask
+
+  // Two records to empty slots, accepted at one edge from two idle ports
+  // while every context is in use and egress is held. The order of their
+  // slot checks is free, but only one packet is closed for them, because
+  // egress then holds six or more beats of it. No context frees, so neither
+  // record is placed.
   task automatic demand_pair(int first_source, int second_source);
     int first_key;
     int second_key;
@@ -2208,92 +2552,16 @@ module nesol_mce_tb;
     check_counters();
   endtask
 
-  // Two records that fit nothing and can open nothing, from two idle ports,
-  // the second accepted a given number of edges after the first, with egress
-  // held. Each is decided two edges after its first beat, or one edge after
-  // the other when both arrive together, and the first closes a packet on
-  // demand. Its port is first counted as owed by a decision three edges after
-  // its own, so only a second record decided that late closes another.
-  task automatic demand_spacing(int spacing, int second_source);
-    int first_source;
-    int first_key;
-    int second_key;
-    int expected;
-    longint start;
-    longint release_edge;
-    longint placed;
-    longint first_decided;
-    longint second_decided;
-    longint closes[$];
-    longint expected_closes[$];
-    bit matched;
-    string seen;
-    mce_packet packet;
-    first_source = spacing;
-    fill_contexts();
-    start = edge_count;
-
-    // Records to two empty slots
-    ready_hold = 1;
-    host_queue[first_source].push_back(plan_record(28, 4));
-    step(spacing);
-    host_queue[second_source].push_back(plan_record(29, 2));
-    while (host_queue[first_source].size() > 0 || host_queue[second_source].size() > 0) step();
-    first_key = host_key[first_source];
-    second_key = host_key[second_source];
-    while (scoreboard.records[first_key].first_edge < 0 || scoreboard.records[second_key].first_edge < 0) step();
-    if (scoreboard.records[second_key].first_edge - scoreboard.records[first_key].first_edge != spacing) begin
-      report_error($sformatf("bench: records of in%0d and in%0d accepted at edges %0d and %0d, not %0d apart",
-                             first_source, second_source, scoreboard.records[first_key].first_edge - scoreboard.r0_edge,
-                             scoreboard.records[second_key].first_edge - scoreboard.r0_edge, spacing));
-      return;
-    end
-    first_decided = scoreboard.records[first_key].first_edge + PLACE_EDGES;
-    second_decided = spacing == 0 ? first_decided + 1 : scoreboard.records[second_key].first_edge + PLACE_EDGES;
-    expected = second_decided >= first_decided + 3 ? 2 : 1;
-
-    // Egress held: no context frees and neither record is placed
-    placed = scoreboard.expected_count[COUNTER_RECORDS] - 2;
-    step(200);
-    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 32'(expected));
-    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_RECORDS), 32'(placed));
-    check_status(CONTEXTS);
-    release_edge = edge_count;
-    ready_hold = 0;
-    drain_placed();
-    flush();
-    check_counters();
-
-    // Close times of the packets closed on demand while egress was held
-    foreach (delivered_log[index]) begin
-      packet = delivered_log[index];
-      if (packet.reason == REASON_DEMAND && packet.close_edge > start && packet.close_edge < release_edge)
-        closes.push_back(packet.close_edge);
-    end
-    closes.sort();
-    expected_closes.push_back(first_decided);
-    if (expected == 2)
-      expected_closes.push_back(second_decided);
-    matched = closes.size() == expected_closes.size();
-    seen = "";
-    foreach (closes[index]) begin
-      seen = $sformatf("%s %0d", seen, closes[index] - scoreboard.r0_edge);
-      if (matched && closes[index] != expected_closes[index])
-        matched = 0;
-    end
-    if (!matched)
-      report_error($sformatf("records %0d edges apart, decided at %0d and %0d: closes on demand at%s, expected %0d",
-                             spacing, first_decided - scoreboard.r0_edge, second_decided - scoreboard.r0_edge, seen,
-                             expected));
-  endtask
-
-  // A packet that egress is still reading keeps its context. Contexts 0 to 22
-  // hold packets below the threshold, and context 23 takes a full packet of
-  // slot 23, which closes and starts to leave. Egress is held with rows of it
-  // still unread, more than its output queue can take, so a record to an empty
-  // slot finds no free context. It closes one open packet on demand and waits,
-  // and the records queued behind it would overwrite those rows if it took
-  // context 23. Once egress runs, the packet must leave whole.
+  // A packet that egress is still reading keeps its context, and a close
+  // paced by egress waits until fewer than five of its beats are left to
+  // read. Contexts 0 to 22 hold packets below the threshold, and context 23
+  // takes a full packet of slot 23, which closes and starts to leave. Egress
+  // is held after its twelfth beat with more rows unread than its output
+  // queue takes, so a record to an empty slot wants a context but closes
+  // nothing, and the records queued behind it would overwrite those rows if
+  // it took context 23. Once egress runs, the packet must leave whole. The
+  // draining context counts against the one port that wants a context, so
+  // nothing is closed for it, and the record takes context 23 once it frees.
   task automatic demand_while_draining();
     int full_keys [4];
     int waiting_key;
@@ -2325,7 +2593,7 @@ module nesol_mce_tb;
     placed = scoreboard.expected_count[COUNTER_RECORDS] - 1;
     for (int check = 0; check < 2; check++) begin
       step(150);
-      csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 1);
+      csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 0);
       csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_RECORDS), 32'(placed));
       check_status(CONTEXTS);
     end
@@ -2341,16 +2609,20 @@ module nesol_mce_tb;
     if (!whole)
       report_error("the packet that egress was reading did not leave whole");
     drain_placed();
+    step(100);
+    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 0);
     flush();
     check_counters();
   endtask
 
-  // A record that fits nothing and can open nothing closes a packet on
-  // demand only while one is open. Every context holds a 256-byte packet,
-  // egress is held so that none frees, and a threshold write closes them all
-  // at one edge. A record to an empty slot is decided one edge before, at and
-  // one edge after that close edge, and only the first closes one on demand.
-  // The lead of the record is tuned from the close time of the last trial.
+  // A closed packet that egress has not taken holds back the close paced by
+  // egress. Every context holds a 256-byte packet, egress is held, and a
+  // threshold write closes them all at edge C. A record to an empty slot is
+  // decided at D, two edges after its first beat, and its paced close would
+  // come at D + 2. Up to D = C - 2 the fullest open packet is flagged at
+  // D + 1 and closes on demand at D + 2. For D = C and D = C + 1 the packets
+  // closed at C wait for egress, and nothing closes on demand. The lead of
+  // the record is tuned from the close time of the last trial.
   task automatic demand_at_threshold_close();
     longint close_delay;
     longint lead;
@@ -2371,6 +2643,7 @@ module nesol_mce_tb;
       longint pushed;
       longint decided;
       longint close_edge;
+      longint demand_edge;
       logic [31:0] closes [3];
       mce_packet packet;
 
@@ -2421,13 +2694,16 @@ module nesol_mce_tb;
       closed_packets = 0;
       demand_packets = 0;
       close_edge = -1;
+      demand_edge = -1;
       foreach (delivered_log[index]) begin
         packet = delivered_log[index];
         if (packet.first_out_edge <= start || packet.slot >= CONTEXTS)
           continue;
         closed_packets++;
-        if (packet.reason == REASON_DEMAND)
+        if (packet.reason == REASON_DEMAND) begin
           demand_packets++;
+          demand_edge = packet.close_edge;
+        end
         else if (packet.reason == REASON_THRESHOLD && (close_edge < 0 || packet.close_edge < close_edge))
           close_edge = packet.close_edge;
       end
@@ -2436,14 +2712,21 @@ module nesol_mce_tb;
         return;
       end
 
-      // Only a packet still open at the decision can be closed on demand
+      // The flag for D = C - 1 falls at the edge at which every packet closes
+      // by threshold, where either outcome is accepted
       decided = scoreboard.records[record_key].first_edge + PLACE_EDGES;
-      expected = decided < close_edge ? 1 : 0;
+      expected = decided < close_edge - 1 ? 1 : 0;
+      if (decided == close_edge - 1 && demand_packets == 1)
+        expected = 1;
       if (demand_packets != expected || closes[REASON_DEMAND] != 32'(expected) ||
           closes[REASON_THRESHOLD] != 32'(CONTEXTS - expected))
         report_error($sformatf("record decided at %0d, write closes at %0d: %0d demand packets, CLOSE_DEMAND %0d, expected %0d",
                                decided - scoreboard.r0_edge, close_edge - scoreboard.r0_edge, demand_packets,
                                closes[REASON_DEMAND], expected));
+      else if (expected == 1 && demand_edge != decided + 2)
+        report_error($sformatf("record decided at %0d, write closes at %0d: packet closed on demand at %0d, expected %0d",
+                               decided - scoreboard.r0_edge, close_edge - scoreboard.r0_edge,
+                               demand_edge - scoreboard.r0_edge, decided + 2 - scoreboard.r0_edge));
       if (error_count > 0)
         return;
       if (decided >= close_edge - 1 && decided <= close_edge + 1)
