@@ -1772,6 +1772,9 @@ module nesol_mce_tb;
     full_arbitration_latency();
     burst_latency();
     truncated_latency();
+    overtaken_latency();
+    free_context_wait();
+    paced_close_check();
     check_counters();
   endtask
 
@@ -2041,6 +2044,208 @@ module nesol_mce_tb;
     settled_truncated_packet(25, 1);
     truncated_bursts();
     configure(1024, 896, 65535);
+  endtask
+
+  // A packet overtaken at egress. Every context holds 98 to 106 words. Port
+  // 0 sends a 16-word record that takes slot 0's packet past the threshold
+  // and pauses before its last beat, and port 1 then sends a one-beat record
+  // to an empty slot. The paced close of a 106-word packet falls around the
+  // start event of slot 0's packet and completes first, so slot 0's packet
+  // waits for all of its beats.
+  localparam int OVERTAKEN_LATENCY = 35;
+
+  task automatic overtaken_latency();
+    record_plan_t plan;
+    int closing_key;
+    int probe_key;
+    int latency;
+    int overtaking;
+    mce_packet packet;
+    configure(1024, 896, 65535);
+    fill_contexts();
+
+    plan = plan_record(0, 16);
+    plan.stall_beat = 3;
+    plan.stall_cycles = 30;
+    host_queue[0].push_back(plan);
+    step(33);
+    host_queue[1].push_back(plan_record(30, 1));
+    while (!hosts_idle()) step();
+    closing_key = host_key[0];
+    probe_key = host_key[1];
+    wait_delivered(closing_key, 500);
+    packet = packet_of(closing_key);
+    if (packet == null) begin
+      flush();
+      return;
+    end
+
+    if (packet.slot != 0 || packet.reason != REASON_THRESHOLD || packet.words != 114)
+      report_error($sformatf("packet %0d of slot %0d holds %0d words and closed with reason %0d, expected slot 0, 114 words, threshold",
+                             packet.number, packet.slot, packet.words, packet.reason));
+    if (last_ready_low_edge > packet.start_event || packets_since(packet.start_event) != 2)
+      report_error($sformatf("bench: %0d packets ended from the start event of packet %0d on, expected it and one ahead of it",
+                             packets_since(packet.start_event), packet.number));
+
+    // Another packet must leave between the start event and the first beat
+    overtaking = -1;
+    foreach (delivered_log[index])
+      if (delivered_log[index].first_out_edge > packet.start_event &&
+          delivered_log[index].first_out_edge < packet.first_out_edge)
+        overtaking = index;
+    if (overtaking < 0)
+      report_error($sformatf("packet %0d of slot 0 was not overtaken: no packet left between its start event at %0d and its first beat at %0d",
+                             packet.number, packet.start_event - scoreboard.r0_edge,
+                             packet.first_out_edge - scoreboard.r0_edge));
+    else if (delivered_log[overtaking].words != 106 || delivered_log[overtaking].reason != REASON_DEMAND)
+      report_error($sformatf("packet %0d of %0d words overtook with reason %0d, expected a paced close of 106 words",
+                             delivered_log[overtaking].number, delivered_log[overtaking].words,
+                             delivered_log[overtaking].reason));
+
+    latency = int'(packet.first_out_edge - packet.start_event);
+    $display("FIGURE overtaken_close_to_egress_cycles %0d", latency);
+    if (latency > OVERTAKEN_LATENCY)
+      report_error($sformatf("packet %0d of slot 0: first beat %0d cycles after its start event at %0d, above %0d, the listed figure of a known miss",
+                             packet.number, latency, packet.start_event - scoreboard.r0_edge, OVERTAKEN_LATENCY));
+    flush();
+    if (scoreboard.records[probe_key].state != RECORD_DELIVERED)
+      report_error("record of port 1 to slot 30 not delivered after the flush");
+  endtask
+
+  // A record that closes a packet of its full slot while contexts stand
+  // free. Each of slot 0's four packets holds a 32-word record whose host
+  // pauses after beat 0, so none of them can complete. Port 5 then sends a
+  // 31-word record that fits none of them.
+  task automatic free_context_wait();
+    record_plan_t plan;
+    int paused [4];
+    int probe_key;
+    int demand_closes;
+    longint decision;
+    mce_packet packet;
+    configure(1024, 1024, 2000);
+    for (int packet_index = 0; packet_index < 4; packet_index++) begin
+      for (int count = 0; count < 3; count++)
+        host_queue[0].push_back(plan_record(0, 31));
+      while (!host_idle(0)) step();
+      plan = plan_record(0, 32);
+      plan.stall_beat = 1;
+      plan.stall_cycles = 20000;
+      host_queue[1 + packet_index].push_back(plan);
+      step(20);
+      paused[packet_index] = host_key[1 + packet_index];
+    end
+    step(20);
+    check_status(4);
+    csr_write(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 0);
+    scoreboard.clear_counter(COUNTER_CLOSE_DEMAND);
+
+    // Decided at t + 2 in a quiet block, and placed at once in a new context
+    host_queue[5].push_back(plan_record(0, 31));
+    step();
+    probe_key = host_key[5];
+    while (scoreboard.records[probe_key].first_edge < 0) step();
+    decision = scoreboard.records[probe_key].first_edge + 2;
+    step(30);
+    csr_expect(ADDR_COUNTERS + 8'(4 * COUNTER_CLOSE_DEMAND), 1);
+    check_status(5);
+
+    // Its packet closes by timeout 2000 to 2003 edges after the placement
+    while (scoreboard.records[probe_key].state != RECORD_DELIVERED && edge_count < decision + 20 + 2000 + 200)
+      step();
+    packet = packet_of(probe_key);
+    if (packet == null)
+      report_error($sformatf("record of port 5 not placed within 20 edges of its decision at %0d: not delivered by edge %0d",
+                             decision - scoreboard.r0_edge, edge_count - scoreboard.r0_edge));
+    else if (packet.reason != REASON_TIMEOUT || packet.keys.size() != 1)
+      report_error($sformatf("packet %0d of port 5's record holds %0d records and closed with reason %0d", packet.number,
+                             packet.keys.size(), packet.reason));
+    else if (packet.close_edge - 2000 > decision + 20)
+      report_error($sformatf("record of port 5 placed after edge %0d, more than 20 edges after its decision at %0d",
+                             packet.close_edge - 2003 - scoreboard.r0_edge, decision - scoreboard.r0_edge));
+    else
+      $display("FIGURE free_context_decision_to_timeout_close_cycles %0d", int'(packet.close_edge - decision));
+
+    // Release the paused hosts
+    for (int source = 1; source <= 4; source++)
+      host_wait[source] = 0;
+    while (!hosts_idle()) step();
+    drain();
+
+    // Exactly one of slot 0's packets, all of 125 words, closed on demand
+    demand_closes = 0;
+    foreach (paused[index]) begin
+      packet = packet_of(paused[index]);
+      if (packet != null && packet.reason == REASON_DEMAND) begin
+        demand_closes++;
+        if (packet.words != 125)
+          report_error($sformatf("packet %0d of %0d words closed on demand, expected 125", packet.number, packet.words));
+      end
+    end
+    if (demand_closes != 1)
+      report_error($sformatf("%0d of slot 0's paused packets closed on demand, expected 1", demand_closes));
+    check_status(0);
+    configure(1024, 896, 65535);
+  endtask
+
+  // Paced close for a record behind a record on the same port. Contexts 0
+  // to 22 hold open packets, and port 1 sends record A to slot 30, which
+  // takes the last free context, then a one-beat record B to slot 31. B's
+  // port wants a context from the end of B's check, and the close of a
+  // 106-word packet follows three edges later.
+  task automatic paced_close_behind(bit cut);
+    record_plan_t plan;
+    int first_key;
+    int mark;
+    longint first_a;
+    longint first_b;
+    longint close_edge;
+    mce_packet packet;
+    configure(1024, 896, 65535);
+    fill_contexts(CONTEXTS - 1);
+    mark = scoreboard.next_number;
+    first_key = record_key(1, scoreboard.next_serial[1]);
+    plan = plan_record(30, cut ? 32 : 4);
+    if (cut)
+      plan.early_beat = 0;
+    host_queue[1].push_back(plan);
+    host_queue[1].push_back(plan_record(31, 1));
+    while (!hosts_idle()) step();
+    step(100);
+    first_a = scoreboard.records[first_key].first_edge;
+    first_b = scoreboard.records[first_key + 1].first_edge;
+
+    packet = null;
+    foreach (delivered_log[index])
+      if (delivered_log[index].number == (mark & 16'hFFFF))
+        packet = delivered_log[index];
+    if (packet == null || packet.words != 106 || packet.reason != REASON_DEMAND) begin
+      report_error($sformatf("no paced close of a 106-word packet after record A %0s", cut ? "cut on beat 0" : "of 4 words"));
+      flush();
+      return;
+    end
+    close_edge = packet.close_edge;
+    $display("FIGURE paced_close_%0s_cycles %0d", cut ? "behind_cut" : "behind_one_beat", int'(close_edge - first_a));
+
+    // A one-beat A is placed at t + 2 and B is checked in the next cycle.
+    // A cut A holds B's check until its 28 zero words are granted, up to
+    // eight a cycle, so the close comes no earlier than behind a one-beat A
+    // and no later than 8 + 3 edges after B's first beat reaches the head.
+    if (!cut && close_edge != first_a + 6)
+      report_error($sformatf("paced close at %0d, expected %0d: one-beat record A at %0d, B at %0d",
+                             close_edge - scoreboard.r0_edge, first_a + 6 - scoreboard.r0_edge,
+                             first_a - scoreboard.r0_edge, first_b - scoreboard.r0_edge));
+    if (cut && (close_edge < first_a + 6 || close_edge > first_b + 11))
+      report_error($sformatf("paced close at %0d, outside %0d to %0d: record A cut on beat 0 at %0d, B at %0d",
+                             close_edge - scoreboard.r0_edge, first_a + 6 - scoreboard.r0_edge,
+                             first_b + 11 - scoreboard.r0_edge, first_a - scoreboard.r0_edge,
+                             first_b - scoreboard.r0_edge));
+    flush();
+  endtask
+
+  task automatic paced_close_check();
+    paced_close_behind(0);
+    paced_close_behind(1);
   endtask
 
   // One record size from every source to one slot
