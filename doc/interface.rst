@@ -475,7 +475,7 @@ and is listed in ``signoff/pending``. The zero words of such a record are writte
 up to eight words a cycle, and the packet waits for them, so its latency can
 exceed 16 cycles. Four 32-word records cut on their first beat in one packet
 take 20 cycles, five 25-word records 23, and bursts of such records up to
-24. This misses the specification's 16 cycles and is listed in
+23. This misses the specification's 16 cycles and is listed in
 ``signoff/pending``. While a packet is closed but not complete, the rest of
 its records goes ahead of all other traffic. Among such packets the one
 closed first goes first, and records whose packets closed at the same edge
