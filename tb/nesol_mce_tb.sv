@@ -2430,6 +2430,9 @@ module nesol_mce_tb;
     stream.max_words = 4;
     set_profiles(stream);
     measure_stream("allslots32", 500, 2000, 1);
+
+    // The hardest stream again, with slots drawn under another name
+    measure_stream("allslots32_redraw", 500, 2000, 1);
     mixed_windows();
     stop_traffic();
     flush();
