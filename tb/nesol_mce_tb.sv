@@ -1773,7 +1773,7 @@ module nesol_mce_tb;
     burst_latency();
     truncated_latency();
     overtaken_latency();
-    free_context_wait();
+    free_context_check();
     paced_close_check();
     check_counters();
   endtask
@@ -2114,26 +2114,32 @@ module nesol_mce_tb;
 
   // A record that closes a packet of its full slot while contexts stand
   // free. Each of slot 0's four packets holds a 32-word record whose host
-  // pauses after beat 0, so none of them can complete. Port 5 then sends a
-  // 31-word record that fits none of them.
-  task automatic free_context_wait();
+  // pauses after beat 0, so none of them can complete. The probe port then
+  // sends a 31-word record that fits none of them. The filler and paused
+  // roles take the ports after the probe.
+  task automatic free_context_wait(int probe);
     record_plan_t plan;
+    int filler;
+    int paused_port [4];
     int paused [4];
     int probe_key;
     int demand_closes;
     longint decision;
     mce_packet packet;
+    filler = (probe + 1) % SOURCES;
+    foreach (paused_port[index])
+      paused_port[index] = (probe + 2 + index) % SOURCES;
     configure(1024, 1024, 2000);
     for (int packet_index = 0; packet_index < 4; packet_index++) begin
       for (int count = 0; count < 3; count++)
-        host_queue[0].push_back(plan_record(0, 31));
-      while (!host_idle(0)) step();
+        host_queue[filler].push_back(plan_record(0, 31));
+      while (!host_idle(filler)) step();
       plan = plan_record(0, 32);
       plan.stall_beat = 1;
       plan.stall_cycles = 20000;
-      host_queue[1 + packet_index].push_back(plan);
+      host_queue[paused_port[packet_index]].push_back(plan);
       step(20);
-      paused[packet_index] = host_key[1 + packet_index];
+      paused[packet_index] = host_key[paused_port[packet_index]];
     end
     step(20);
     check_status(4);
@@ -2141,9 +2147,9 @@ module nesol_mce_tb;
     scoreboard.clear_counter(COUNTER_CLOSE_DEMAND);
 
     // Decided at t + 2 in a quiet block, and placed at once in a new context
-    host_queue[5].push_back(plan_record(0, 31));
+    host_queue[probe].push_back(plan_record(0, 31));
     step();
-    probe_key = host_key[5];
+    probe_key = host_key[probe];
     while (scoreboard.records[probe_key].first_edge < 0) step();
     decision = scoreboard.records[probe_key].first_edge + 2;
     step(30);
@@ -2155,20 +2161,21 @@ module nesol_mce_tb;
       step();
     packet = packet_of(probe_key);
     if (packet == null)
-      report_error($sformatf("record of port 5 not placed within 20 edges of its decision at %0d: not delivered by edge %0d",
-                             decision - scoreboard.r0_edge, edge_count - scoreboard.r0_edge));
+      report_error($sformatf("record of port %0d not placed within 20 edges of its decision at %0d: not delivered by edge %0d",
+                             probe, decision - scoreboard.r0_edge, edge_count - scoreboard.r0_edge));
     else if (packet.reason != REASON_TIMEOUT || packet.keys.size() != 1)
-      report_error($sformatf("packet %0d of port 5's record holds %0d records and closed with reason %0d", packet.number,
-                             packet.keys.size(), packet.reason));
+      report_error($sformatf("packet %0d of port %0d's record holds %0d records and closed with reason %0d", packet.number,
+                             probe, packet.keys.size(), packet.reason));
     else if (packet.close_edge - 2000 > decision + 20)
-      report_error($sformatf("record of port 5 placed after edge %0d, more than 20 edges after its decision at %0d",
-                             packet.close_edge - 2003 - scoreboard.r0_edge, decision - scoreboard.r0_edge));
+      report_error($sformatf("record of port %0d placed after edge %0d, more than 20 edges after its decision at %0d",
+                             probe, packet.close_edge - 2003 - scoreboard.r0_edge, decision - scoreboard.r0_edge));
     else
-      $display("FIGURE free_context_decision_to_timeout_close_cycles %0d", int'(packet.close_edge - decision));
+      $display("FIGURE free_context_port%0d_decision_to_timeout_close_cycles %0d", probe,
+               int'(packet.close_edge - decision));
 
     // Release the paused hosts
-    for (int source = 1; source <= 4; source++)
-      host_wait[source] = 0;
+    foreach (paused_port[index])
+      host_wait[paused_port[index]] = 0;
     while (!hosts_idle()) step();
     drain();
 
@@ -2183,9 +2190,15 @@ module nesol_mce_tb;
       end
     end
     if (demand_closes != 1)
-      report_error($sformatf("%0d of slot 0's paused packets closed on demand, expected 1", demand_closes));
+      report_error($sformatf("%0d of slot 0's paused packets closed on demand with port %0d as the probe, expected 1",
+                             demand_closes, probe));
     check_status(0);
     configure(1024, 896, 65535);
+  endtask
+
+  task automatic free_context_check();
+    for (int probe = 0; probe < SOURCES; probe++)
+      free_context_wait(probe);
   endtask
 
   // Paced close for a record behind a record on the same port. Contexts 0
@@ -3760,7 +3773,7 @@ module nesol_mce_tb;
 
     // Watchdog at about twice the length of a passing run
     case (test_name)
-      "latency": edge_limit = 50000;
+      "latency": edge_limit = 80000;
       "framing", "backpressure": edge_limit = 9000;
       "single": edge_limit = 80000;
       "csr": edge_limit = 36000;
