@@ -504,20 +504,19 @@ runs in ``runs/``.
        over 24 slots 23.70 out. Packets close on demand in bursts that
        egress drains while the ports wait.
      - serious
-     - None in the design yet. The bench holds every single-size stream of
-       32 to 256 bytes over 1 to 32 slots and the mixed workload over 12 to
-       32 slots to 25 B/cycle, and each known miss to its listed figure.
-       The cause is the close rule, as in row B5. A close paced by egress
-       lifts every window to 25.76 or more in a copy of the RTL, but
-       changes the interface's close on demand and does not fit the frozen
-       outline (run 19). A cheaper form with one slot check a cycle fits
-       the outline at 52.92% and reaches 24.99 to 25.18 on the all-slot
-       stream, but a host that pauses inside the record of the chosen
-       packet stops every further paced close, so it is not adopted (run
-       20).
-     - ``single``, ``demand`` and ``workload`` runs (48 windows)
-     - misses: six streams at the bench's draws and three more at other
-       draws, listed as pending
+     - A record closes a packet on demand at its decision only when its slot
+       already holds four open packets. Every other record that finds no
+       usable packet in its slot gets a context from a packet closed paced
+       by egress: the fullest open packet with no record in progress is
+       closed when more ports want a context than are free or returning and
+       egress has fewer than five beats left (interface, Closes paced by
+       egress; runs 20 and 22).
+     - ``single``, ``demand`` and ``workload`` runs (every window held to
+       25 B/cycle in and out)
+     - passes: all 51 windows hold 25 at the sign-off's seed, the least
+       25.22 in on a second draw of the all-slot 32-byte stream. Streams
+       that the bench does not draw miss 25 (40-byte records over 22 slots
+       23.18 out) and are listed as pending
    * - B20
      - Four 32-word records, each cut by ``tlast`` on its first beat, fill
        one packet, which closes by threshold at its start event with egress
@@ -525,13 +524,77 @@ runs in ``runs/``.
        owes, written up to eight words a cycle, and its first beat leaves
        20 cycles after the start event, against 16.
      - serious
-     - None in the design yet. Egress could supply the zero words of a cut
-       record itself, so that the packet completes with its last real
-       beat. The interface states the exception and the miss is listed as
+     - None in the design. Zero chunks of up to three rows bring the
+       directed case to 16 cycles and bursts to 19, but need 53.07%
+       utilization against 52 +- 1% and still miss 16 (run 21). Writing no
+       zero words at all needs a mark for every payload row egress reads.
+       The interface states the exception and the miss is listed as
        pending.
      - ``latency`` run (directed packets of 2 to 8 cut records, and 60
        bursts of mostly cut records after quiet spells)
-     - misses: 20 cycles for the directed case, 26 at worst over 1,500
-       bursts at seeds 1 to 12; packets of well-framed records pass at 16.
-       The bench holds every packet with a cut record to 26, also one whose
-       cut records owe no zero chunk and met 16 before
+     - misses: 20 cycles for the directed case and 23 at worst over 720
+       bursts at seeds 1 to 12, held to 23. Packets of well-framed records,
+       and of cut records written 16 edges before the start event, pass at
+       16
+   * - B21
+     - A close paced by egress while a host pauses inside the record of the
+       chosen packet: that packet stays closed and incomplete, and no
+       further paced close comes, so a record to an empty slot waited 3,052
+       edges with 23 packets open and egress idle.
+     - serious
+     - Each context has a flag for a record in progress. A packet with the
+       flag set is never chosen for a paced close and never holds one back
+       (interface, Closes paced by egress).
+     - ``demand`` run (a host paused inside a record of the fullest packet)
+     - passes: the record behind the paused host is placed by ``t + 42``
+       (``t + 35`` on the design); the first paced close fails the case
+   * - B22
+     - The pacing loop of the first paced close allowed the next close only
+       four edges after the last and only with fewer than five beats left
+       in egress, so the all-slot 32-byte stream read 24.99 B/cycle at the
+       sign-off's seed.
+     - major
+     - Egress counts the packet it takes in the same cycle in its level, so
+       one paced close can follow another four edges later.
+     - ``demand`` run, window ``allslots32`` held to 25 B/cycle
+     - passes: ``allslots32`` 25.76 in and 25.78 out at the sign-off's seed,
+       25.23 in at the least over seeds 1 to 6
+   * - B23
+     - A record to a full slot whose four packets hold records of paused
+       hosts closes one of them on demand and waits for egress to free a
+       context. None frees while the hosts pause, and the record waited
+       about 20,000 edges beside 20 free contexts. The design of run 18
+       does the same.
+     - serious
+     - A record that finds no place is decided again at once when a context
+       is free after its decision (commit ``79ce238``).
+     - ``latency`` run (four paused packets in one slot, a fifth record to
+       it from each port)
+     - passes: with each of the eight ports sending the record, it is placed
+       within 20 edges of its decision; the case fails on the arbiter
+       before ``79ce238``
+   * - B24
+     - A packet closed by threshold waits only for the last words of its
+       last record when a paced close, or a threshold close of another
+       packet, falls in the same few edges. That packet completes first and
+       leaves first, and the first packet's first beat came 35 cycles after
+       its start event with egress idle.
+     - serious
+     - None in the design. Egress would have to take complete packets in
+       close order among those whose hosts owe no beat. The interface
+       states the exception and the miss is listed as pending.
+     - ``latency`` run (overtaken packet, held to its listed figure)
+     - misses: 35 cycles, held to that listed figure; the case checks that
+       a 106-word packet leaves between the start event and the first beat
+   * - B25
+     - The interface's edges of the paced close left out a record behind a
+       record cut short by an early ``tlast`` (checked only after its last
+       zero chunk), a record that loses the last free context to a record
+       ahead of it in the fit stage, a flagged packet that also reaches its
+       threshold or timeout (reason and counter) and, in Placement, a
+       record that waits for a context in a quiet block.
+     - minor
+     - The interface states each of these.
+     - ``latency`` run (check edge behind a cut record)
+     - passes: the close falls 6 edges after the first beat of a one-beat
+       record ahead, and 10 after a cut one, within the interface's bound
