@@ -322,11 +322,16 @@ With ``mu = 0`` this would give ``N <= 32 / 9 = 3.56`` and at most 24.98
 bytes a cycle at egress, but records do join, and a close paced by egress
 keeps each packet open until egress needs it. In the bench's ``demand`` run
 (window ``allslots32``, whose records the bench draws from a generator
-seeded by the window's name) the block takes 25.60 bytes a cycle in and
-sends 25.49 out with 4.32 records a packet, where egress could carry 26.0.
-The figures also move with the simulator's seed, and these are at the seed
-that sign-off uses. With ``+seed=1`` to ``6`` the window takes 25.23 to 26.30
-bytes a cycle in and 25.54 to 26.35 out. The slot check keeps records that
+seeded by the window's name) the block takes 25.76 bytes a cycle in and
+sends 25.78 out with 4.47 records a packet, where egress could carry 26.0,
+and a second draw of the stream (window ``allslots32_redraw``) 25.22 in and
+25.25 out. The figures also move with the simulator's seed, and these are
+at the seed that sign-off uses. With ``+seed=1`` to ``6`` the window took
+25.23 to 26.30 bytes a cycle in and 25.54 to 26.35 out on the RTL of
+commit ``053fc9d``, and the second draw 25.12 in at the least. The margin
+is therefore thin, and streams that the bench does not draw, such as
+40-byte records over 22 slots, fall below 25 (listed in
+``signoff/pending``). The slot check keeps records that
 could only fail out of the fit stage, and the records that still fail are
 mostly those whose slot lost its packet after the check.
 

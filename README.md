@@ -23,14 +23,15 @@ this scale; the white frame marks the window of [a larger
 picture](doc/images/nesol_mce_corner.png) of the south end of the second
 bank channel, where they are drawn dotted under the wires.
 
-Sign-off of the current RTL (run 18, `runs/18_layout.rst`; stages to the
-ECO at commit `28ce558`, final stage, views and sign-off at `9978a0d`,
-whose stage inputs are the same):
+**The current RTL is not signed off yet.** The last signed-off layout is
+run 18 (`runs/18_layout.rst`) of the RTL at commit `9978a0d`, before the
+close paced by egress; its stages to the ECO ran at `28ce558` and its final
+stage, views and sign-off at `9978a0d`, whose stage inputs are the same:
 
     SIGNOFF PASS nesol_mce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Setup is +6.0 ps at SS. Hold is +5.3 ps at SS, +4.4 ps at TT and +0.1 ps
-at FF, the last on the ingress data inputs against the constraints'
+Setup is +6.0 ps at SS there. Hold is +5.3 ps at SS, +4.4 ps at TT and
++0.1 ps at FF, the last on the ingress data inputs against the constraints'
 minimum input delay. In the shift mode `scan_en` is timed, with 3.1 ns of
 slack at SS. The clock-pin slew at TT is 53.8 ps at worst against 60 ps, no
 pin is over the slew limit, IR drop is 1.13% on the worst rail, and DRC,
@@ -40,29 +41,38 @@ wire on M6 and M7 95.2%, idle power 11.0%, reserved tracks empty, SLVT
 2.2%, the scan flush, the four-state reset and the read-back of every
 hand-off view. Every own check has been seen to fail on a planted defect
 (run 13 and, for the padding and keep-outs, `make check-faults` with
-`FAULT_FLOORPLAN_DEFECT`). `signoff run --release` was not run on this
-build. The hand-off views of run 18 carry commit `9978a0d` in their
-manifest. Later commits change only the bench, the documents and the run
-records.
+`FAULT_FLOORPLAN_DEFECT`). `signoff run --release` was not run on that
+build. Its hand-off views carry commit `9978a0d` in their manifest, and a
+hand-off that must be signed off takes that commit.
 
-**Open targets.** The sign-off passes with these misses of the
-specification listed in `signoff/pending`, each with its figure (table
-below). Nine streams of 32- to 48-byte records over 20 to 32 slots stay
-under 25 B/cycle, and the close rule sets them: packets close on demand in
-bursts that egress drains while the ports wait. A close paced by egress in
-a copy of the RTL fits the frozen outline and lifts every window to 25
-B/cycle at the bench's seeds, but the all-slot stream reads 24.99 at the
-sign-off's seed, and its review found a record that can wait for thousands
-of cycles when a host pauses inside a record, so it is not adopted yet (run
-20). A packet that holds a record cut short by an early `tlast`
-waits for that record's zero words and can leave egress up to 26 cycles
-after its start event, against 16.
+Two RTL changes came after it. Commit `053fc9d` brings in the close paced
+by egress: a close on demand at a decision only for a slot that already
+holds four open packets, and every other close on demand paced by egress
+(runs 19 and 20). Commit `79ce238` lets a record that finds no place be
+decided again at once while a context is free, because a record to a full
+slot whose packets held paused records waited for a free event beside 20
+free contexts. Bench, coverage and mutants pass on the current RTL
+(figures in the table below). Its layout, run 22, is in progress on the
+development machine and has not reached the sign-off: ⟨RUN22⟩
+
+**Open targets.** These misses of the specification are listed in
+`signoff/pending`, each with its figure (table below). Every bench window
+of 32- to 256-byte records over 1 to 32 slots now holds 25 B/cycle in and
+out, but streams outside the bench's draws, such as 40-byte records over
+22 slots (23.18 out), still miss it, and their cause has not been traced.
+A packet that holds a record cut short by an early `tlast` waits for that
+record's zero words and can leave egress up to 23 cycles after its start
+event, against 16. Zero chunks of up to three rows bring that to 19 but do
+not fit the frozen outline (run 21, `runs/21_zero_rows.patch`, which
+applies at `053fc9d`). A packet whose start event finds egress idle can
+also leave behind a packet closed in the next few edges that completes
+first, 35 cycles after its start event in a directed case.
 
 RTL freeze: the RTL of commit `d875c27` was frozen, with bench, coverage and
 mutants passing on it, and the core outline for 52% of its netlist fixed
 at 232.848 x 157.680 um (die 237.168 x 162.000 um). Since then an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Three changes went in after the freeze. Commit `0ef37b9`: closes
+its commit. Five changes went in after the freeze. Commit `0ef37b9`: closes
 on demand are held back while enough closed packets drain (the bench's
 all-slot 32-byte stream, 18.0 to 22.1 B/cycle, and the workload, 27.2 to
 29.8 B/cycle in), and a kit AND gate opened by the unit's running flag on
@@ -70,35 +80,34 @@ every ingress data bit (idle power, 21.0% to 11.0%). Commit `a04ff54`: the
 urgent sources are granted oldest close first, and an early `tlast` beat
 carries zero words (a burst from every port left one packet 18 cycles after
 its start event, against 16). Commit `e13624a`: STATUS could read 0x101 at
-the edge where the last context freed. Bench, coverage and mutants pass on
-each (`signoff run --only lock,design,bench,coverage,mutants`).
+the edge where the last context freed. Commits `053fc9d` and `79ce238`,
+above: nine streams of 32- to 48-byte records over 20 to 32 slots under 25
+B/cycle, and the review's record waiting beside free contexts. Bench,
+coverage and mutants pass on each (`signoff run --only
+lock,design,bench,coverage,mutants`).
 
 ## Targets
 
-Bench, coverage and mutant figures are measured on the current RTL, and
-layout figures on run 18, its signed-off layout.
+Bench, coverage and mutant figures are measured on the current RTL, at the
+sign-off's seed. Layout figures come from run 18, the signed-off layout of
+the RTL at `9978a0d`, except where a row names run 22.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Payload in, workload | at least 25 B/cycle | 29.65 | bench `workload` |
-| Payload out, workload | at least 25 B/cycle | 29.47 | bench `workload` |
-| Close-to-egress latency | at most 16 cycles | 11 (workload), 15 worst over 102 packets after bursts from every port, 13 for the directed burst | bench `latency` |
-| Close-to-egress latency, packets that hold a record cut short by an early `tlast` | at most 16 cycles | 20 for four 32-word records cut on beat 0, 26 at worst over bursts of cut records (misses, pending) | bench `latency` |
-| Single-size streams, 32 to 256 bytes over 1 to 32 slots, and the mixed workload over 12 to 32 slots | at least 25 B/cycle in and out | 42 of 48 windows pass at the bench's draws (least 25.56 in, 26.01 out, 40-byte records over 28 slots) | bench `single`, `demand`, `workload` |
-| 32-byte records over 24 slots | at least 25 B/cycle | 18.24 in, 19.65 out (misses, pending) | bench `single`, window `size32_slots24` |
-| 32-byte records over 28 slots | at least 25 B/cycle | 22.94 in, 22.74 out (misses, pending) | bench `single`, window `size32_slots28` |
-| 32-byte records over all 32 slots | at least 25 B/cycle | 22.03 in, 22.22 out (misses, pending) | bench `demand`, window `allslots32` |
-| 40-byte records over 24 slots | at least 25 B/cycle | 21.38 in, 21.08 out (misses, pending) | bench `single`, window `size40_slots24` |
-| 40-byte records over all 32 slots | at least 25 B/cycle | 23.72 in, 23.93 out (misses, pending) | bench `single`, window `size40_slots32` |
-| 48-byte records over 24 slots | at least 25 B/cycle | 25.98 in, 23.70 out (misses, pending) | bench `single`, window `size48_slots24` |
-| 32-byte over 20 slots, 40-byte over 20 and 28 slots, other draws | at least 25 B/cycle | down to 20.64 in, 21.51 out (32 bytes, 20 slots); pass at the bench's draws (misses, pending) | bench with `+seed=1` to `6` |
-| Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 76,819 at synthesis, 87,451 final | sign-off `size` |
+| Payload in, workload | at least 25 B/cycle | 30.90 | bench `workload` |
+| Payload out, workload | at least 25 B/cycle | 30.78 | bench `workload` |
+| Close-to-egress latency | at most 16 cycles | 11 (workload), 15 worst over 104 packets after bursts from every port, 13 for the directed burst | bench `latency` |
+| Close-to-egress latency, packets that may owe zero words of a record cut short by an early `tlast` | at most 16 cycles | 20 for four 32-word records cut on beat 0, 23 for five 25-word records and at worst over bursts of cut records (misses, pending) | bench `latency` |
+| Close-to-egress latency, a packet overtaken by one closed after its start event | at most 16 cycles | 35 in the directed case (misses, pending) | bench `latency` |
+| Single-size streams, 32 to 256 bytes over 1 to 32 slots, and the mixed workload over 12 to 32 slots | at least 25 B/cycle in and out | all 51 windows pass (least 25.22 in, 25.25 out, a second draw of 32-byte records over all 32 slots; `allslots32` 25.76 in, 25.78 out) | bench `single`, `demand`, `workload` |
+| Streams that the bench does not draw | at least 25 B/cycle | down to 23.18 out (40-byte records over 22 slots) and 21.91 out (32 and 40-byte records over 22 slots) in a copy of the bench (misses, pending) | copy of the bench, seeds 1 to 6 |
+| Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 76,819 at synthesis and 87,451 final in run 18, 77,115 at synthesis for the current RTL (run 22) | sign-off `size` |
 | Core clock | 1.0 GHz at SS | setup +6.0 ps (SS); hold +5.3 ps (SS), +4.4 ps (TT), +0.1 ps (FF); extracted, sign-off | sign-off `slack` |
 | Slew and capacitance | 320 ps, Liberty | 0 pins over, worst 305.3 ps at SS, sign-off `electrical` | sign-off |
 | Clock slew at register pins | 60 ps at TT | 53.8 ps at worst, sign-off `clocks` | sign-off |
-| Utilization at the floorplan | 52% | 52.61% (current RTL, run 18) | `floorplan.rpt` |
+| Utilization at the floorplan | 52% | 52.77% (current RTL, run 22); 52.61% in run 18 | `floorplan.rpt` |
 | Static IR drop per rail | 2.5% | 1.13% worst rail (VSS) at 75.0 mW, sign-off `ir` | sign-off |
-| Coverage, lines and branches | 90% | 100% (931 of 931) and 99.7% (354 of 355) | sign-off `coverage` |
+| Coverage, lines and branches | 90% | 100% (970 of 970) and 99.7% (367 of 368) | sign-off `coverage` |
 | Mutants caught, general and control | 85% and 70% | 86.7% (26 of 30) and 100% (20 of 20) | sign-off `mutants` |
 | SLVT share | at most 35% of cells | 2.2% of 87,451 | `make check-slvt` |
 | Idle standard-cell power | at most 15% of full load | 11.0% (4.274 of 38.744 mW) (typical, extracted) | `make check-idle-power` |
