@@ -328,7 +328,8 @@ and a second draw of the stream (window ``allslots32_redraw``) 25.22 in and
 25.25 out. The figures also move with the simulator's seed, and these are
 at the seed that sign-off uses. With ``+seed=1`` to ``6`` the window took
 25.23 to 26.30 bytes a cycle in and 25.54 to 26.35 out on the RTL of
-commit ``053fc9d``, and the second draw 25.12 in at the least. The margin
+commit ``053fc9d``, and the second draw 25.12 in at the least on run 21's RTL,
+whose close rule is the same. The margin
 is therefore thin, and streams that the bench does not draw, such as
 40-byte records over 22 slots, fall below 25 (listed in
 ``signoff/pending``). The slot check keeps records that
