@@ -52,8 +52,12 @@ holds four open packets, and every other close on demand paced by egress
 decided again at once while a context is free, because a record to a full
 slot whose packets held paused records waited for a free event beside 20
 free contexts. Bench, coverage and mutants pass on the current RTL
-(figures in the table below). Its layout, run 22, is in progress on the
-development machine and has not reached the sign-off: ⟨RUN22⟩
+(figures in the table below). Its layout, run 22 (`runs/22_layout.rst`),
+is in progress on the development machine: it has passed global routing
+with no congestion and setup at -16.7 ps at SS with global-route
+parasitics (run 18: -6.2 ps), and detailed routing is running. The ECO
+stage, the final stage, the views and the sign-off remain, about 5 h 30 min
+on that machine.
 
 **Open targets.** These misses of the specification are listed in
 `signoff/pending`, each with its figure (table below). Every bench window
@@ -156,6 +160,12 @@ signoff/nesol_mce.toml --release`, run once on that build, ends:
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | plan, interface, integration notes, design review |
 | `runs/` | run table and records |
+
+`runs/` also keeps the RTL trials as patches, written by `git diff`, outside
+the build and CI: `15_close_policy_feed.patch` applies at `0d47058`,
+`19_close_policy_windows.patch` at `8f7ac8a`, `20_close_paced.patch` and
+`20_close_paced_second.patch` at `9978a0d` (the second is what commit
+`053fc9d` brought in), and `21_zero_rows.patch` at `053fc9d`.
 
 ## Tools
 
