@@ -567,12 +567,12 @@ runs in ``runs/``.
        does the same.
      - serious
      - A record that finds no place is decided again at once when a context
-       is free after its decision (commit ``79ce238``).
+       is free after its decision (commit ``33a761b``).
      - ``latency`` run (four paused packets in one slot, a fifth record to
        it from each port)
      - passes: with each of the eight ports sending the record, it is placed
        within 20 edges of its decision; the case fails on the arbiter
-       before ``79ce238``
+       before ``33a761b``
    * - B24
      - A packet closed by threshold waits only for the last words of its
        last record when a paced close, or a threshold close of another

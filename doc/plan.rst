@@ -328,7 +328,7 @@ and a second draw of the stream (window ``allslots32_redraw``) 25.22 in and
 25.25 out. The figures also move with the simulator's seed, and these are
 at the seed that sign-off uses. With ``+seed=1`` to ``6`` the window took
 25.23 to 26.30 bytes a cycle in and 25.54 to 26.35 out on the RTL of
-commit ``053fc9d``, and the second draw 25.12 in at the least on run 21's RTL,
+commit ``0339975``, and the second draw 25.12 in at the least on run 21's RTL,
 whose close rule is the same. The margin
 is therefore thin, and streams that the bench does not draw, such as
 40-byte records over 22 slots, fall below 25 (listed in
@@ -494,7 +494,7 @@ nothing was added or left out to meet a figure. The estimate is therefore
 76,000 cells at synthesis and about 86,000 in the final netlist (86,405 in
 run 08, with scan, the clock tree and timing and hold repair), against the
 specification's limit of 100,000 cells, which stays. The RTL with the close
-paced by egress (commit ``79ce238``) synthesizes to 77,115 cells and
+paced by egress (commit ``33a761b``) synthesizes to 77,115 cells and
 10,027.6 um2 of standard cells, 52.77% of the frozen core at the floorplan
 (run 22). Synthesis moves the area of versions that differ by a few gates
 by up to about 90 um2, that is 0.2% of the core, so a figure near the

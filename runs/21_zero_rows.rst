@@ -13,7 +13,7 @@ its third row as well, and the fit table tops up a first chunk that ends a
 cut record once its offset is known.
 
 The change is kept as ``runs/21_zero_rows.patch``. It applies to the RTL and
-documents of commit ``053fc9d``, which brings in the close paced by egress
+documents of commit ``0339975``, which brings in the close paced by egress
 (run 20's second version).
 
 Results

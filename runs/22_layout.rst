@@ -1,12 +1,12 @@
 Run 22: layout of the close paced by egress
 ===========================================
 
-Run 22 lays out the RTL of commit ``79ce238``: the close paced by egress of
-commit ``053fc9d`` and the retry of a record that finds no place while a
+Run 22 lays out the RTL of commit ``33a761b``: the close paced by egress of
+commit ``0339975`` and the retry of a record that finds no place while a
 context is free. The floorplan, the flow and the constraints are those of
 run 18. It runs on the development machine with ``make route THREADS=8``
 from an empty build folder, beside the bench work at four threads. A first
-start at ``053fc9d`` was stopped during detailed placement when the design
+start at ``0339975`` was stopped during detailed placement when the design
 review's fix came in. Make was stopped again after global routing and
 started once more with ``THREADS=14`` once the bench work was done; the
 content stamps held and it went on at detailed routing. The later stages
@@ -17,8 +17,8 @@ Synthesis and floorplan
 
 Synthesis gives 77,115 cells and 10,027.6 um2 of standard cells, 52.77% of
 the frozen core at the floorplan with the scan growth, against 52 +- 1%.
-The same RTL before ``79ce238`` read 52.95%, and one with zero rows for cut
-records 53.07% (run 21). The change of ``79ce238`` is a few gates, so the
+The same RTL before ``33a761b`` read 52.95%, and one with zero rows for cut
+records 53.07% (run 21). The change of ``33a761b`` is a few gates, so the
 difference is synthesis moving the area of nearly equal netlists.
 
 Placement and clock tree

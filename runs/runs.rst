@@ -239,7 +239,7 @@ means the stage was not reached or the figure was not measured.
      - 10,140 (synthesis)
      - :doc:`21_zero_rows`
    * - 22
-     - detailed routing (in progress) of ``79ce238``, the close paced by
+     - detailed routing (in progress) of ``33a761b``, the close paced by
        egress; 52.77% utilization, detailed placement -8.1 ps, repair with
        the tree -0.1 ps, global route -16.7 ps with no congestion
      - -16.7 (global-route parasitics)

@@ -45,10 +45,10 @@ hand-off view. Every own check has been seen to fail on a planted defect
 build. Its hand-off views carry commit `9978a0d` in their manifest, and a
 hand-off that must be signed off takes that commit.
 
-Two RTL changes came after it. Commit `053fc9d` brings in the close paced
+Two RTL changes came after it. Commit `0339975` brings in the close paced
 by egress: a close on demand at a decision only for a slot that already
 holds four open packets, and every other close on demand paced by egress
-(runs 19 and 20). Commit `79ce238` lets a record that finds no place be
+(runs 19 and 20). Commit `33a761b` lets a record that finds no place be
 decided again at once while a context is free, because a record to a full
 slot whose packets held paused records waited for a free event beside 20
 free contexts. Bench, coverage and mutants pass on the current RTL
@@ -68,7 +68,7 @@ A packet that holds a record cut short by an early `tlast` waits for that
 record's zero words and can leave egress up to 23 cycles after its start
 event, against 16. Zero chunks of up to three rows bring that to 19 but do
 not fit the frozen outline (run 21, `runs/21_zero_rows.patch`, which
-applies at `053fc9d`). A packet whose start event finds egress idle can
+applies at `0339975`). A packet whose start event finds egress idle can
 also leave behind a packet closed in the next few edges that completes
 first, 35 cycles after its start event in a directed case.
 
@@ -84,7 +84,7 @@ every ingress data bit (idle power, 21.0% to 11.0%). Commit `a04ff54`: the
 urgent sources are granted oldest close first, and an early `tlast` beat
 carries zero words (a burst from every port left one packet 18 cycles after
 its start event, against 16). Commit `e13624a`: STATUS could read 0x101 at
-the edge where the last context freed. Commits `053fc9d` and `79ce238`,
+the edge where the last context freed. Commits `0339975` and `33a761b`,
 above: nine streams of 32- to 48-byte records over 20 to 32 slots under 25
 B/cycle, and the review's record waiting beside free contexts. Bench,
 coverage and mutants pass on each (`signoff run --only
@@ -165,7 +165,7 @@ signoff/nesol_mce.toml --release`, run once on that build, ends:
 the build and CI: `15_close_policy_feed.patch` applies at `0d47058`,
 `19_close_policy_windows.patch` at `8f7ac8a`, `20_close_paced.patch` and
 `20_close_paced_second.patch` at `9978a0d` (the second is what commit
-`053fc9d` brought in), and `21_zero_rows.patch` at `053fc9d`.
+`0339975` brought in), and `21_zero_rows.patch` at `0339975`.
 
 ## Tools
 
