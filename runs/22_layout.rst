@@ -121,15 +121,15 @@ Stage wall times
    * - global route
      - 22:43
      - 35
-   * - detailed route (14 threads, started 22:44)
-     - running
-     - -
+   * - detailed route (14 threads, from 22:44)
+     - 00:17
+     - 93
 
 What is not done
 ----------------
 
-Detailed routing was still running when this record was written. The ECO
-stage, the final stage, the views, the sign-off and every own check on the
+Detailed routing ended with 0 violations after 90 minutes of routing
+(``Router violations: 0``, ``Routed: yes``). The ECO stage, the final stage, the views, the sign-off and every own check on the
 final database have not run, so no figure here comes from extracted
 parasitics. Gate-level simulation, idle power and the scan flush of the new
 RTL are unchecked, and the layout picture is still that of run 18.

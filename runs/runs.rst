@@ -239,13 +239,14 @@ means the stage was not reached or the figure was not measured.
      - 10,140 (synthesis)
      - :doc:`21_zero_rows`
    * - 22
-     - detailed routing (in progress) of ``33a761b``, the close paced by
-       egress; 52.77% utilization, detailed placement -8.1 ps, repair with
-       the tree -0.1 ps, global route -16.7 ps with no congestion
+     - detailed routing of ``33a761b``, the close paced by egress, 0
+       router violations; 52.77% utilization, detailed placement -8.1 ps,
+       repair with the tree -0.1 ps, global route -16.7 ps with no
+       congestion; ECO, final stage and sign-off not run yet
      - -16.7 (global-route parasitics)
      - -0.14
      - +1.0 (FF, global-route parasitics)
      - 0 congested gcells
-     - -
+     - 0 router violations
      - 10,028 (synthesis)
      - :doc:`22_layout`

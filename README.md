@@ -53,11 +53,11 @@ decided again at once while a context is free, because a record to a full
 slot whose packets held paused records waited for a free event beside 20
 free contexts. Bench, coverage and mutants pass on the current RTL
 (figures in the table below). Its layout, run 22 (`runs/22_layout.rst`),
-is in progress on the development machine: it has passed global routing
-with no congestion and setup at -16.7 ps at SS with global-route
-parasitics (run 18: -6.2 ps), and detailed routing is running. The ECO
-stage, the final stage, the views and the sign-off remain, about 5 h 30 min
-on that machine.
+is in progress on the development machine: global routing left no
+congestion and setup at -16.7 ps at SS with global-route parasitics (run
+18: -6.2 ps), and detailed routing ended with 0 violations. The ECO stage,
+the final stage, the views and the sign-off remain, about 5 h on that
+machine.
 
 **Open targets.** These misses of the specification are listed in
 `signoff/pending`, each with its figure (table below). Every bench window
