@@ -242,11 +242,13 @@ outside ``out_tkeep`` are zero.
      - 0
      - Reserved for the packet engine
 
-Packets leave in the order in which they become complete. A packet is
-complete when it is closed and every word of its records has been written.
-Of the packets that become complete at one edge, those whose last words were
-written at that edge leave first, then those closed at that edge with every
-word already written; each group leaves in the order of its context numbers.
+Packets leave in the order of their start events. A packet's start event is
+the later of the edge at which it was closed (the close time in its header)
+and the edge at which the last beat of any of its records was accepted; for
+a record with a late ``tlast`` that beat is beat ``N - 1``. Packets with the
+same start event leave in the order of their context numbers. A packet
+leaves once every word of its records has been written, and the packets
+after it wait until then.
 
 Packing
 -------
@@ -458,25 +460,17 @@ packet of the stream is closed on demand. The derivation is in :doc:`plan`
 (Throughput).
 
 A packet's close-to-egress latency runs from its start event to the edge at
-which its first beat is transferred on the egress port. The start event is
-the later of the edge at which the packet was closed (the close time in its
-header) and the edge at which the last beat of any of its records was
-accepted. When the egress port is idle at the start event, no other packet
-leaves ahead of it and ``out_tready`` stays high, the latency is at most 16
+which its first beat is transferred on the egress port. When egress is free
+at the start event, that is every other packet closed by then has been
+transferred, and ``out_tready`` stays high, the latency is at most 16
 cycles, unless the packet holds a record cut short by an early ``tlast``.
-Packets leave in the order in which they become complete, so a packet that
-is closed around the start event and completes first, paced by egress or by
-threshold while the last words of this packet are still being written,
-leaves ahead of it, and the packet waits for that packet's beats as well.
-With a 106-word packet closed paced by egress one edge after the start
-event, the first beat left 35 cycles after the start event. This misses the
-specification's 16 cycles for a packet whose start event finds egress idle,
-and is listed in ``signoff/pending``. The zero words of such a record are written after its last beat,
+The zero words of such a record are written after its last beat,
 up to eight words a cycle, and the packet waits for them, so its latency can
 exceed 16 cycles. Four 32-word records cut on their first beat in one packet
 take 20 cycles, five 25-word records 23, and bursts of such records up to
 23. This misses the specification's 16 cycles and is listed in
-``signoff/pending``. While a packet is closed but not complete, the rest of
+``signoff/pending``. A packet closed after the start event has a later start
+event and leaves after the packet. While a packet is closed but not complete, the rest of
 its records goes ahead of all other traffic. Among such packets the one
 closed first goes first, and records whose packets closed at the same edge
 go in port order.

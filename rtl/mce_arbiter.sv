@@ -23,6 +23,8 @@ module mce_arbiter (
   input  logic [39:0]   second_slot,
   input  logic [2047:0] next_data,
   output logic [15:0]   pop_beats,
+  input  logic [7:0]    owes_head,
+  input  logic [7:0]    owes_current,
 
   input  logic [7:0]    cfg_mtu_words,
   input  logic [7:0]    cfg_thr_words,
@@ -50,10 +52,12 @@ module mce_arbiter (
   output logic [511:0]  a_data,
 
   output logic [3:0]    wanting,
+  output logic [23:0]   ctx_owed,
   output logic          busy
 );
 
   localparam int SOURCES = 8;
+  localparam int CONTEXTS = 24;
 
   // Source state
   logic [SOURCES-1:0] in_record_q;
@@ -495,6 +499,25 @@ module mce_arbiter (
             waiting_q[i] <= !(r_freed || ctx_free_valid || (free_count != 5'd0));
           end
         end
+      end
+    end
+  end
+
+  // Packets whose hosts still owe beats
+  // A closed packet joins the egress order once no host owes a beat of its
+  // records. A host owes beats of the record in progress of its source
+  // while the buffer's framing is still inside that record, and of a first
+  // chunk at the result stage that was placed, while the framing is still
+  // inside the head's record.
+  logic r_owes;
+
+  assign r_owes = r_valid && fr_placed && owes_head[r_source];
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      ctx_owed[c] = r_owes && (fr_ctx == 5'(c));
+      for (int i = 0; i < SOURCES; i++) begin
+        ctx_owed[c] = ctx_owed[c] | (in_record_q[i] && owes_current[i] && (record_ctx_q[i] == 5'(c)));
       end
     end
   end

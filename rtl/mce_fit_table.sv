@@ -5,8 +5,9 @@
 // and waits, and records that wait for a free context get one from closes
 // paced by egress. The context update and the close of the placed record
 // happen at the same edge, so the next record to that slot sees them. Closed
-// contexts whose words have all been written join the completion queue,
-// which egress reads in completion order.
+// contexts join the egress queue one edge after their start event, once no
+// host owes a beat of their records, and egress takes the head of the queue
+// once every word of it has been written.
 module mce_fit_table (
   input  logic           clk,
   input  logic           rst,
@@ -56,6 +57,7 @@ module mce_fit_table (
   output logic [1:0]     cq_reason,
   output logic [15:0]    cq_close_time,
   input  logic           cq_pop,
+  input  logic [23:0]    ctx_owed,
   input  logic           ctx_free_valid,
   input  logic [4:0]     ctx_free_ctx,
   input  logic [3:0]     wanting,
@@ -310,23 +312,22 @@ module mce_fit_table (
     end
   end
 
-  // Completion queue
-  // A closed context joins the queue at the edge where its last words reach
-  // the SRAM input registers, or one edge after its close when nothing was
-  // pending. The ahead matrix keeps the order of completion and is written
-  // from registers one edge after a join. Until then the new members are
-  // simply behind every older member. Among themselves, a late joiner goes
-  // first, because it completed one edge earlier, and then the lower index.
-  // The head is registered: each cycle we pick the head that the queue will
-  // have after the edge, so egress pops from a flop.
-  logic [CONTEXTS-1:0] completing;
-  logic [CONTEXTS-1:0] joins_late;
+  // Egress queue
+  // A closed context joins the queue at the first edge at which, in the
+  // cycle before, it is closed and no host owes a beat of its records: one
+  // edge after its start event. The ahead matrix keeps the order of joining
+  // and is written from registers one edge after a join. Until then the new
+  // members are simply behind every older member, and among themselves the
+  // lower index goes first. The head is registered: each cycle we pick the
+  // head that the queue will have after the edge, so egress pops from a
+  // flop. Egress takes the head only once it is complete, so a packet that
+  // joins later never leaves before it.
+  logic [CONTEXTS-1:0] joining;
+  logic [CONTEXTS-1:0] complete;
+  logic [CONTEXTS-1:0] complete_q;
   logic [CONTEXTS-1:0] joined_q;
-  logic [CONTEXTS-1:0] joined_late_q;
   logic [CONTEXTS-1:0] older;
   logic [CONTEXTS-1:0] older_next;
-  logic [CONTEXTS-1:0] late_next;
-  logic [CONTEXTS-1:0] written_next;
   logic [CONTEXTS-1:0] ahead_d [CONTEXTS];
   logic [CONTEXTS-1:0] blocked_next;
   logic [CONTEXTS-1:0] head_q;
@@ -335,10 +336,12 @@ module mce_fit_table (
   logic [CONTEXTS-1:0] free_hit;
 
   // Every pending word is either still on its way or in a holding register,
-  // so a closed context completes when all its pending words are held and
-  // none of its held rows waits for an egress read. This needs registers
-  // only, not the written words. A reservation added at the last edge has
-  // no held rows yet, so it rules the context out without an adder.
+  // so a context is complete when all its pending words are held and none
+  // of its held rows waits for an egress read. This needs registers only,
+  // not the written words. A reservation added at the last edge has no held
+  // rows yet, so it rules the context out without an adder. Once a closed
+  // context that no host owes is complete, it stays complete until egress
+  // takes it.
   logic [CONTEXTS-1:0] all_held;
 
   always_comb begin
@@ -348,8 +351,8 @@ module mce_fit_table (
   end
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_queue
-    assign completing[c] = is_closed[c] && !queued_q[c] && all_held[c] && !held_blocked[c];
-    assign joins_late[c] = wrote[c] == '0;
+    assign joining[c] = is_closed[c] && !queued_q[c] && !ctx_owed[c];
+    assign complete[c] = all_held[c] && !held_blocked[c];
     assign free_hit[c] = ctx_free_valid && (ctx_free_ctx == 5'(c));
   end
 
@@ -371,8 +374,6 @@ module mce_fit_table (
   // A context that joins is never in the queue yet, so the two sets are
   // disjoint.
   assign older_next = queued_q & ~pop_head;
-  assign late_next = completing & joins_late;
-  assign written_next = completing & ~joins_late;
 
   // Queue order after the edge, read only behind queued_q
   always_comb begin
@@ -380,7 +381,7 @@ module mce_fit_table (
       ahead_d[i] = '0;
       for (int j = i + 1; j < CONTEXTS; j++) begin
         if (joined_q[i] && joined_q[j]) begin
-          ahead_d[i][j] = !(joined_late_q[j] && !joined_late_q[i]);
+          ahead_d[i][j] = 1'b1;
         end else if (joined_q[i]) begin
           ahead_d[i][j] = !older[j];
         end else if (joined_q[j]) begin
@@ -408,15 +409,13 @@ module mce_fit_table (
   always_comb begin
     if (|older_next) begin
       head_d = older_next & ~blocked_next;
-    end else if (|late_next) begin
-      head_d = lowest_set(late_next);
     end else begin
-      head_d = lowest_set(written_next);
+      head_d = lowest_set(joining);
     end
   end
 
   // Head of the queue and its packet fields to egress
-  assign cq_valid = |queued_q;
+  assign cq_valid = |(head_q & complete_q);
 
   always_comb begin
     cq_ctx = 5'd0;
@@ -604,7 +603,7 @@ module mce_fit_table (
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_flags
     assign threshold_flag_d[c] = is_open[c] && (fill_q[c] >= cfg_thr_words);
     assign timeout_flag_d[c] = is_open[c] && (age_q[c] >= cfg_timeout);
-    assign queued_d[c] = completing[c] || (queued_q[c] && !pop_head[c]);
+    assign queued_d[c] = joining[c] || (queued_q[c] && !pop_head[c]);
   end
 
   // Context registers
@@ -633,6 +632,7 @@ module mce_fit_table (
       timeout_flag_q <= '0;
       feed_flag_q <= '0;
       queued_q <= '0;
+      complete_q <= '0;
       head_q <= '0;
       joined_q <= '0;
       added_q <= '0;
@@ -641,14 +641,14 @@ module mce_fit_table (
       timeout_flag_q <= timeout_flag_d;
       feed_flag_q <= feed_flag_d;
       queued_q <= queued_d;
+      complete_q <= complete;
       head_q <= head_d;
-      joined_q <= completing;
+      joined_q <= joining;
       added_q <= place_fit;
     end
   end
 
   always_ff @(posedge clk) begin
-    joined_late_q <= joins_late;
     added_length_q <= a_length;
   end
 

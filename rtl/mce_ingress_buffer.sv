@@ -29,6 +29,8 @@ module mce_ingress_buffer #(
   output logic         second_valid,
   output logic [4:0]   second_slot,
   input  logic [1:0]   pop_beats,
+  output logic         owes_head,
+  output logic         owes_current,
 
   output logic         busy,
   output logic         evt_truncated,
@@ -220,6 +222,18 @@ module mce_ingress_buffer #(
   assign next_data = data_q[1];
   assign second_valid = valid_q[1];
   assign second_slot = slot_q[1];
+
+  // Beats the host still owes
+  // Buffered beats leave in order, so while the framing is inside a record
+  // and no buffered beat after the one in question starts a record, the
+  // record being received is that beat's record. owes_head tells this for
+  // the record whose first beat is the head, owes_current for a record whose
+  // first beat has left the buffer.
+  logic [DEPTH-1:0] starts;
+
+  assign starts = valid_q & first_q;
+  assign owes_head = in_record_q && !(|starts[DEPTH-1:1]);
+  assign owes_current = in_record_q && !(|starts);
 
   assign busy = (|valid_q) || dropping_q || evt_truncated || evt_overlong;
 

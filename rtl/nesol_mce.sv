@@ -162,6 +162,9 @@ module nesol_mce #(
   logic [4:0]    fr_ctx;
   logic [6:0]    fr_offset;
   logic [23:0]   ctx_closed;
+  logic [23:0]   ctx_owed;
+  logic [7:0]    owes_head;
+  logic [7:0]    owes_current;
 
   // Fit table to packer
   logic          f_valid;
@@ -443,6 +446,8 @@ module nesol_mce #(
       .second_slot   (second_slot[i*5 +: 5]),
       .next_data     (next_data[i*256 +: 256]),
       .pop_beats     (pop_beats[i*2 +: 2]),
+      .owes_head     (owes_head[i]),
+      .owes_current  (owes_current[i]),
       .busy          (ingress_busy[i]),
       .evt_truncated (evt_truncated[i]),
       .evt_overlong  (evt_overlong[i])
@@ -464,6 +469,8 @@ module nesol_mce #(
     .second_slot    (second_slot),
     .next_data      (next_data),
     .pop_beats      (pop_beats),
+    .owes_head      (owes_head),
+    .owes_current   (owes_current),
     .cfg_mtu_words  (cfg_mtu_words),
     .cfg_thr_words  (cfg_thr_words),
     .ctx_closed     (ctx_closed),
@@ -487,6 +494,7 @@ module nesol_mce #(
     .a_thr_limit    (a_thr_limit),
     .a_data         (a_data),
     .wanting        (wanting),
+    .ctx_owed       (ctx_owed),
     .busy           (arbiter_busy)
   );
 
@@ -534,6 +542,7 @@ module nesol_mce #(
     .cq_reason           (cq_reason),
     .cq_close_time       (cq_close_time),
     .cq_pop              (cq_pop),
+    .ctx_owed            (ctx_owed),
     .ctx_free_valid      (ctx_free_valid),
     .ctx_free_ctx        (ctx_free_ctx),
     .wanting             (wanting),
