@@ -37,7 +37,7 @@ runs in ``runs/``.
        closes; with egress in close order every later packet waits behind
        it. An early ``tlast`` leaves reserved words never written.
      - serious
-     - Egress takes packets in completion order; an early ``tlast`` is
+     - Egress takes packets in the order of their start events; an early ``tlast`` is
        padded with zero words and beats past the length are dropped, both
        counted.
      - ``framing`` run (mid-record stall, early and late ``tlast``)

@@ -51,8 +51,9 @@ cycle, where one beat per cycle would give 20, 24 and 24.
        egress reads that bank in this cycle; the SRAM writes at the next edge
    * - E
      - ``mce_egress``
-     - Take complete packets in completion order, read their rows in order,
-       prepend the header and stream them
+     - Take packets in the order of their start events once they are
+       complete, read their rows in order, prepend the header and stream
+       them
 
 The A register holds the grant and the chunk's control fields, not its data.
 The chunk's beats stay in the source's buffer until the chunk leaves the A
@@ -169,10 +170,17 @@ context falls by the number of words of each row that moves into the SRAM
 input registers; up to three rows a cycle, from any contexts. A closed
 context is complete at the edge where its last reserved words move into the
 SRAM input registers, or one edge after its close when nothing is pending.
-Every context that becomes complete at an edge joins the completion queue at
-that edge; an order matrix of 276 flops keeps the join order, so several
-closes in one cycle never let a later packet overtake an earlier one. Packets
-that become complete at the same edge leave in context order.
+
+A closed context joins the egress queue one edge after its start event, at
+the first edge at which no host owes a beat of its records. Each ingress
+buffer tells whether its framing is still inside the record at its head or
+inside the record in progress, and the arbiter maps those flags to the
+contexts of the records, so the queue needs no per-context beat count. An
+order matrix of 276 flops keeps the join order, and contexts that join at
+the same edge go in context order. Egress takes the head only once it is
+complete. A packet closed after another packet's start event therefore
+leaves after it, even when its own words are all written and the other
+packet still waits for its last rows.
 
 Close on demand
 ~~~~~~~~~~~~~~~
@@ -253,7 +261,7 @@ same bank in most cycles and stops the in-order reader.
 Egress
 ------
 
-Egress takes complete contexts from the completion queue, holding a current
+Egress takes complete contexts from the head of the egress queue, holding a current
 and a next packet so that back-to-back packets stream with at most one idle
 cycle between them. It cuts each packet into beat tokens, one a cycle, and
 each token reads one row (row ``j`` for beat ``j``) except a final beat made
@@ -270,7 +278,8 @@ packet has been read, its context is freed.
 Close-to-egress latency
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-If a packet's last row enters the SRAM input registers at edge ``W``, the
+A packet joins the egress queue one edge after its start event. If it is at
+the head and its last row enters the SRAM input registers at edge ``W``, the
 packet is complete at ``W``, egress takes it and issues its first read at
 ``W+1``, the SRAM input registers take the read at ``W+2``, the SRAM reads at
 ``W+3``, the data register takes the row at ``W+4``, the output register at
@@ -574,7 +583,7 @@ in ``DIR`` and prints both tables.
 The eight ingress buffers and the fit table with its best-fit matrix hold
 more than half of the cells. Each ingress buffer keeps two beats of data,
 slot, length and last flag (545 flip-flops), and the fit table keeps the
-24 contexts, the completion order matrix and the F register with the
+24 contexts, the egress order matrix and the F register with the
 chunk's 512 data bits (2,613 flip-flops). The best-fit matrix compares every
 pair of the 24 fills and is pure logic.
 
