@@ -3751,6 +3751,132 @@ module nesol_mce_tb;
     check_counters();
   endtask
 
+  // Named stream at the reset register values, measured over a window and
+  // its consecutive sub-windows. The run reports figures and holds them to
+  // no bound.
+  int stream_min_words;
+  int stream_max_words;
+  int stream_slots;
+  bit stream_two_sizes;
+
+  // A two-size mix is queued one record ahead of each host, because the
+  // profile draws every length between its bounds
+  task automatic stream_step(int cycles);
+    repeat (cycles) begin
+      if (stream_two_sizes)
+        for (int source = 0; source < SOURCES; source++)
+          if (host_queue[source].size() == 0)
+            host_queue[source].push_back(plan_record(stream_range(stream_slots - 1, 0),
+                                                     stream_range(1, 0) ? stream_max_words : stream_min_words));
+      step();
+    end
+  endtask
+
+  task automatic run_stream();
+    profile_t stream;
+    string name;
+    int warmup;
+    int window;
+    int subwindow;
+    int lead_cycles;
+    longint start_edge;
+    longint start_in;
+    longint start_out;
+    longint sub_in;
+    longint sub_out;
+    longint sub_packets;
+    real in_rate;
+    real out_rate;
+    real least_in;
+    real least_out;
+    int least_in_start;
+    int least_out_start;
+
+    // Stream and window settings
+    if (!$value$plusargs("min_words=%d", stream_min_words)) stream_min_words = 4;
+    if (!$value$plusargs("max_words=%d", stream_max_words)) stream_max_words = stream_min_words;
+    if (!$value$plusargs("slots=%d", stream_slots)) stream_slots = SLOTS;
+    stream_two_sizes = $test$plusargs("two_sizes");
+    if (!$value$plusargs("warmup=%d", warmup)) warmup = 500;
+    if (!$value$plusargs("window=%d", window)) window = 2000;
+    if (!$value$plusargs("subwindow=%d", subwindow)) subwindow = window;
+    if (!$value$plusargs("lead_cycles=%d", lead_cycles)) lead_cycles = 0;
+    if (stream_min_words < 1 || stream_max_words > 32 || stream_min_words > stream_max_words ||
+        stream_slots < 1 || stream_slots > SLOTS || warmup < 0 || lead_cycles < 0 || subwindow < 1 ||
+        window < subwindow || window % subwindow != 0) begin
+      report_error("stream: settings out of range");
+      return;
+    end
+    edge_limit = 2 * (lead_cycles + warmup + window + TIMEOUT_RESET + 1500);
+
+    // Lead-in of 32 to 256-byte records over all slots, left undrained
+    stream = quiet_profile();
+    stream.enable = 1;
+    if (lead_cycles > 0) begin
+      set_profiles(stream);
+      seed_stream("stream_lead");
+      step(lead_cycles);
+    end
+
+    // Measured stream
+    name = $sformatf("stream_words%0d_%0d_slots%0d", stream_min_words, stream_max_words, stream_slots);
+    if (stream_two_sizes)
+      name = {name, "_two"};
+    stream.enable = !stream_two_sizes;
+    stream.min_words = stream_min_words;
+    stream.max_words = stream_max_words;
+    stream.slot_high = stream_slots - 1;
+    set_profiles(stream);
+    seed_stream(name);
+    stream_step(warmup);
+
+    // Window and its least sub-window
+    start_edge = edge_count;
+    start_in = in_payload_bytes;
+    start_out = out_payload_bytes;
+    least_in = 1.0e9;
+    least_out = 1.0e9;
+    least_in_start = 0;
+    least_out_start = 0;
+    for (int offset = 0; offset < window; offset += subwindow) begin
+      sub_in = in_payload_bytes;
+      sub_out = out_payload_bytes;
+      sub_packets = scoreboard.delivered_packets;
+      stream_step(subwindow);
+      if (scoreboard.delivered_packets == sub_packets)
+        report_error($sformatf("%s: no packet sent in the sub-window at cycle %0d", name, offset));
+      in_rate = real'(in_payload_bytes - sub_in) / real'(subwindow);
+      out_rate = real'(out_payload_bytes - sub_out) / real'(subwindow);
+      if (subwindow < window) begin
+        $display("FIGURE %s_sub%0d_in_bytes_per_cycle %0.3f", name, offset, in_rate);
+        $display("FIGURE %s_sub%0d_out_bytes_per_cycle %0.3f", name, offset, out_rate);
+      end
+      if (in_rate < least_in) begin
+        least_in = in_rate;
+        least_in_start = offset;
+      end
+      if (out_rate < least_out) begin
+        least_out = out_rate;
+        least_out_start = offset;
+      end
+    end
+    in_rate = real'(in_payload_bytes - start_in) / real'(edge_count - start_edge);
+    out_rate = real'(out_payload_bytes - start_out) / real'(edge_count - start_edge);
+    $display("FIGURE %s_in_bytes_per_cycle %0.3f", name, in_rate);
+    $display("FIGURE %s_out_bytes_per_cycle %0.3f", name, out_rate);
+    $display("FIGURE %s_least_in_bytes_per_cycle %0.3f", name, least_in);
+    $display("FIGURE %s_least_in_start_cycle %0d", name, least_in_start);
+    $display("FIGURE %s_least_out_bytes_per_cycle %0.3f", name, least_out);
+    $display("FIGURE %s_least_out_start_cycle %0d", name, least_out_start);
+
+    // Close the rest by timeout
+    stream_two_sizes = 0;
+    stop_traffic();
+    drain(TIMEOUT_RESET + 1500);
+    check_counters();
+    check_status(0);
+  endtask
+
   // Sequencer
 
   initial begin : sequencer
@@ -3873,6 +3999,7 @@ module nesol_mce_tb;
       "csr": run_csr();
       "reset": run_reset();
       "idle": run_idle();
+      "stream": run_stream();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
