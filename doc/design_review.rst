@@ -515,8 +515,10 @@ runs in ``runs/``.
        25 B/cycle in and out)
      - passes: all 51 windows hold 25 at the sign-off's seed, the least
        25.22 in on a second draw of the all-slot 32-byte stream. Streams
-       that the bench does not draw miss 25 (40-byte records over 22 slots
-       23.18 out) and are listed as pending
+       that the bench's windows do not draw hold 25 over 20,000 cycles but
+       miss it in the first 2,000 cycles after 500 from an empty block
+       (32-byte records over 24 slots, 22.85 in, run 23) and are listed as
+       pending
    * - B20
      - Four 32-word records, each cut by ``tlast`` on its first beat, fill
        one packet, which closes by threshold at its start event with egress

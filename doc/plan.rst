@@ -339,9 +339,10 @@ at the seed that sign-off uses. With ``+seed=1`` to ``6`` the window took
 25.23 to 26.30 bytes a cycle in and 25.54 to 26.35 out on the RTL of
 commit ``0339975``, and the second draw 25.12 in at the least on run 21's RTL,
 whose close rule is the same. The margin
-is therefore thin, and streams that the bench does not draw, such as
-40-byte records over 22 slots, fall below 25 (listed in
-``signoff/pending``). The slot check keeps records that
+is therefore thin. Streams that the bench's windows do not draw hold 25 over
+20,000 cycles, but from an empty block the first 2,000 cycles after 500 of
+32-byte records over 24 slots take as little as 22.85 bytes a cycle in
+(run 23, listed in ``signoff/pending``). The slot check keeps records that
 could only fail out of the fit stage, and the records that still fail are
 mostly those whose slot lost its packet after the check.
 

@@ -242,7 +242,8 @@ means the stage was not reached or the figure was not measured.
      - detailed routing of ``33a761b``, the close paced by egress, 0
        router violations; 52.77% utilization, detailed placement -8.1 ps,
        repair with the tree -0.1 ps, global route -16.7 ps with no
-       congestion; ECO, final stage and sign-off not run yet
+       congestion; not continued, because the RTL of ``82475af`` replaced
+       this RTL
      - -16.7 (global-route parasitics)
      - -0.14
      - +1.0 (FF, global-route parasitics)
@@ -250,3 +251,15 @@ means the stage was not reached or the figure was not measured.
      - 0 router violations
      - 10,028 (synthesis)
      - :doc:`22_layout`
+   * - 23
+     - bench ``stream`` runs of five streams outside the bench's windows on
+       ``82475af``: every stream holds 25 B/cycle over 20,000 cycles and in
+       each 2,000-cycle part; from an empty block 32-byte records over 24
+       slots reach 22.85 in (seed 4)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`23_stream_windows`

@@ -61,9 +61,12 @@ machine.
 
 **Open targets.** These misses of the specification are listed in
 `signoff/pending`, each with its figure (table below). Every bench window
-of 32- to 256-byte records over 1 to 32 slots now holds 25 B/cycle in and
-out, but streams outside the bench's draws, such as 40-byte records over
-22 slots (23.18 out), still miss it, and their cause has not been traced.
+of 32- to 256-byte records over 1 to 32 slots holds 25 B/cycle in and out,
+and so do the streams outside the bench's draws that run 23 measured, over
+20,000 cycles and in every 2,000-cycle part of them. From an empty block,
+though, the first 2,000 cycles after 500 of 32-byte records over 24 slots
+reach only 22.85 B/cycle in at one seed, and their cause has not been
+traced.
 A packet that holds a record cut short by an early `tlast` waits for that
 record's zero words and can leave egress up to 23 cycles after its start
 event, against 16. Zero chunks of up to three rows bring that to 19 but do
@@ -104,7 +107,7 @@ the RTL at `9978a0d`, except where a row names run 22.
 | Close-to-egress latency, packets that may owe zero words of a record cut short by an early `tlast` | at most 16 cycles | 20 for four 32-word records cut on beat 0, 23 for five 25-word records and at worst over bursts of cut records (misses, pending) | bench `latency` |
 | Close-to-egress latency, a packet overtaken by one closed after its start event | at most 16 cycles | 35 in the directed case (misses, pending) | bench `latency` |
 | Single-size streams, 32 to 256 bytes over 1 to 32 slots, and the mixed workload over 12 to 32 slots | at least 25 B/cycle in and out | all 51 windows pass (least 25.22 in, 25.25 out, a second draw of 32-byte records over all 32 slots; `allslots32` 25.76 in, 25.78 out) | bench `single`, `demand`, `workload` |
-| Streams that the bench does not draw | at least 25 B/cycle | down to 23.18 out (40-byte records over 22 slots) and 21.91 out (32 and 40-byte records over 22 slots) in a copy of the bench (misses, pending) | copy of the bench, seeds 1 to 6 |
+| Streams that the bench's windows do not draw: 40, 32 or 40, and 32 to 48-byte records over 22 slots, 32-byte records over 24 and 32 slots | at least 25 B/cycle in and out | 20,000 cycles after 5,000: 25.56 in and 25.57 out at least, least 2,000-cycle part 25.02 out; 2,000 cycles after 500 from an empty block: down to 22.85 in and 24.02 out (32-byte records over 24 slots, misses, pending) | bench `stream`, seeds 1 to 12 and default, run 23 |
 | Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 76,819 at synthesis and 87,451 final in run 18, 77,115 at synthesis for the current RTL (run 22) | sign-off `size` |
 | Core clock | 1.0 GHz at SS | setup +6.0 ps (SS); hold +5.3 ps (SS), +4.4 ps (TT), +0.1 ps (FF); extracted, sign-off | sign-off `slack` |
 | Slew and capacitance | 320 ps, Liberty | 0 pins over, worst 305.3 ps at SS, sign-off `electrical` | sign-off |
