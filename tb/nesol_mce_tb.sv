@@ -358,6 +358,7 @@ module nesol_mce_tb;
       bit context_held;
       context_held = scoreboard.undelivered() > 0;
       scoreboard.first_beat(host_key[source], edge_number);
+      unsent_push(host_key[source], edge_number);
       waited = 0;
       if (exact_mode)
         waited = model.place(host_key[source], plan.slot, plan.length, edge_number, source);
@@ -431,7 +432,7 @@ module nesol_mce_tb;
   longint packet_first_edge;
   int packet_beats;
   int packet_expected_beats;
-  longint last_packet_end;
+  longint packet_ready_low;
   longint packet_end_edges[$];
   int packet_end_bytes[$];
   int packet_end_records[$];
@@ -470,6 +471,130 @@ module nesol_mce_tb;
     return 0;
   endfunction
 
+  // Free egress
+  //
+  // A packet is held to the latency bound when every other packet closed at
+  // or before its start event had ended by then and out_tready stayed high
+  // up to its first beat. Packets that leave after it can have closed by its
+  // start event, so the packet is judged only once every record whose first
+  // beat came by its start event has left. Such a record is in every packet
+  // closed by then.
+  typedef struct {
+    longint close_edge;
+    longint last_out_edge;
+  } egress_entry_t;
+
+  typedef struct {
+    int number;
+    int slot;
+    longint start_event;
+    longint first_out_edge;
+    longint index;
+    bit owes;
+  } latency_entry_t;
+
+  localparam int EGRESS_LOG_SIZE = 4096;
+  egress_entry_t egress_log[$];
+  longint egress_log_base;
+  latency_entry_t latency_pending[$];
+  int unsent_keys[$];
+  longint unsent_first[$];
+
+  function automatic void unsent_push(int key, longint first_edge);
+    unsent_keys.push_back(key);
+    unsent_first.push_back(first_edge);
+  endfunction
+
+  // First beat of the oldest record still inside the block
+  function automatic longint oldest_unsent();
+    while (unsent_keys.size() > 0 &&
+           (scoreboard.records[unsent_keys[0]].first_edge != unsent_first[0] ||
+            scoreboard.records[unsent_keys[0]].state == RECORD_DELIVERED ||
+            scoreboard.records[unsent_keys[0]].state == RECORD_LOST)) begin
+      void'(unsent_keys.pop_front());
+      void'(unsent_first.pop_front());
+    end
+    return unsent_keys.size() > 0 ? unsent_first[0] : 64'sh7FFF_FFFF_FFFF;
+  endfunction
+
+  function automatic void latency_enter(mce_packet packet, longint edge_number);
+    latency_entry_t entry;
+    bit busy;
+    egress_entry_t done;
+    busy = packet_ready_low > packet.start_event;
+
+    // Packets that left before it
+    for (int index = egress_log.size() - 1; index >= 0 && !busy; index--) begin
+      if (egress_log[index].last_out_edge <= packet.start_event)
+        break;
+      if (egress_log[index].close_edge <= packet.start_event)
+        busy = 1;
+      else if (index == 0)
+        busy = egress_log_base > 0;
+    end
+
+    done.close_edge = packet.close_edge;
+    done.last_out_edge = edge_number;
+    egress_log.push_back(done);
+    if (egress_log.size() > EGRESS_LOG_SIZE) begin
+      void'(egress_log.pop_front());
+      egress_log_base++;
+    end
+    if (busy)
+      return;
+    entry.number = packet.number;
+    entry.slot = packet.slot;
+    entry.start_event = packet.start_event;
+    entry.first_out_edge = packet_first_edge;
+    entry.index = egress_log_base + egress_log.size() - 1;
+    entry.owes = owes_zero_words(packet);
+    latency_pending.push_back(entry);
+  endfunction
+
+  function automatic void latency_check(latency_entry_t entry);
+    int latency;
+    latency = int'(entry.first_out_edge - entry.start_event);
+    if (entry.owes) begin
+      truncated_latency_samples++;
+      if (latency > truncated_latency_max) truncated_latency_max = latency;
+      if (latency > TRUNCATED_LATENCY)
+        report_error($sformatf("packet %0d of slot %0d may owe zero words: first beat at edge %0d, %0d cycles after its start event at %0d with egress free, above %0d, the listed figure of a known miss",
+                               entry.number, entry.slot, entry.first_out_edge - scoreboard.r0_edge, latency,
+                               entry.start_event - scoreboard.r0_edge, TRUNCATED_LATENCY));
+    end else begin
+      latency_samples++;
+      if (latency > latency_max) latency_max = latency;
+      if (latency > 16)
+        report_error($sformatf("packet %0d of slot %0d: first beat at edge %0d, %0d cycles after its start event at %0d with egress free",
+                               entry.number, entry.slot, entry.first_out_edge - scoreboard.r0_edge, latency,
+                               entry.start_event - scoreboard.r0_edge));
+    end
+  endfunction
+
+  // Judge the waiting packets whose start event no record in the block
+  // precedes
+  function automatic void latency_judge();
+    longint oldest;
+    latency_entry_t waiting[$];
+    oldest = oldest_unsent();
+    foreach (latency_pending[position]) begin
+      latency_entry_t entry;
+      bit busy;
+      entry = latency_pending[position];
+      if (oldest <= entry.start_event) begin
+        waiting.push_back(entry);
+        continue;
+      end
+      busy = entry.index < egress_log_base;
+      for (longint index = entry.index + 1 - egress_log_base; index < egress_log.size() && !busy; index++)
+        if (egress_log[index].close_edge <= entry.start_event)
+          busy = 1;
+      if (!busy)
+        latency_check(entry);
+    end
+    latency_pending = waiting;
+  endfunction
+
   function automatic void egress_beat(longint edge_number);
     int keep_words;
     int header_words;
@@ -478,6 +603,7 @@ module nesol_mce_tb;
       in_packet = 1;
       packet_words.delete();
       packet_first_edge = edge_number;
+      packet_ready_low = last_ready_low_edge;
       packet_beats = 0;
       length_bytes = int'(out_tdata_sample[10:0]);
       if (length_bytes >= 8 && length_bytes <= 1024 && length_bytes % 8 == 0)
@@ -523,34 +649,16 @@ module nesol_mce_tb;
         if (packet.start_event >= packet_first_edge)
           report_error($sformatf("packet %0d left at edge %0d before its start event at %0d", packet.number,
                                  packet_first_edge, packet.start_event));
-        else if (last_packet_end <= packet.start_event && last_ready_low_edge <= packet.start_event) begin
-          int latency;
-          latency = int'(packet_first_edge - packet.start_event);
-          if (owes_zero_words(packet)) begin
-            truncated_latency_samples++;
-            if (latency > truncated_latency_max) truncated_latency_max = latency;
-            if (latency > TRUNCATED_LATENCY)
-              report_error($sformatf("packet %0d of slot %0d may owe zero words: first beat at edge %0d, %0d cycles after its start event at %0d with egress idle, above %0d, the listed figure of a known miss",
-                                     packet.number, packet.slot, packet_first_edge - scoreboard.r0_edge, latency,
-                                     packet.start_event - scoreboard.r0_edge, TRUNCATED_LATENCY));
-          end else begin
-            latency_samples++;
-            if (latency > latency_max) latency_max = latency;
-            if (latency > 16)
-              report_error($sformatf("packet %0d of slot %0d: first beat at edge %0d, %0d cycles after its start event at %0d with egress idle",
-                                     packet.number, packet.slot, packet_first_edge - scoreboard.r0_edge, latency,
-                                     packet.start_event - scoreboard.r0_edge));
-          end
-        end
-        if (exact_mode) begin
+        else
+          latency_enter(packet, edge_number);
+        if (exact_mode)
           model.match(packet);
-          check_order(packet);
-        end
+        order_step(egress_order, $sformatf("packet %0d", packet.number), packet.start_event, packet.ctx);
         delivered_log.push_back(packet);
         if (delivered_log.size() > 256)
           void'(delivered_log.pop_front());
       end
-      last_packet_end = edge_number;
+      latency_judge();
       packet_end_edges.push_back(edge_number);
       packet_end_bytes.push_back(packet.parsed ? 8 * packet.words : 0);
       packet_end_records.push_back(packet.parsed ? packet.keys.size() : 0);
@@ -563,48 +671,33 @@ module nesol_mce_tb;
     end
   endfunction
 
-  // Completion order
+  // Start-event order
   //
-  // Packets leave in the order they become complete. A packet closed by a
-  // flag, a register change or a demand while no beat had been accepted for
-  // QUIET_EDGES is complete at its close edge, its words long written. Among
-  // packets complete at one edge, those whose last words were written at
-  // that edge leave first, then those closed with every word written, each
-  // group in context order. A key of edge, group and context captures that.
+  // Packets leave in the order of their start events, and packets with one
+  // start event in context order. The context is known in exact runs and in
+  // the directed order cases, and is -1 elsewhere.
+  typedef struct {
+    bit valid;
+    longint start_event;
+    int ctx;
+  } order_state_t;
+
   mce_packet delivered_log[$];
-  bit order_valid;
-  longint order_edge;
-  int order_group;
-  int order_ctx;
+  order_state_t egress_order;
 
-  function automatic bit no_accept_between(longint first_edge, longint last_edge);
-    if (first_edge < edge_count - 4000)
-      return 0;
-    for (int index = accept_log_edge.size() - 1; index >= 0 && accept_log_edge[index] >= first_edge; index--)
-      if (accept_log_edge[index] <= last_edge)
-        return 0;
-    return 1;
-  endfunction
+  function automatic void order_step(inout order_state_t state, input string name, input longint start_event,
+                                     input int ctx);
+    if (state.valid && (start_event < state.start_event ||
+                        (start_event == state.start_event && ctx >= 0 && state.ctx >= 0 && ctx < state.ctx)))
+      report_error($sformatf("%s (start event %0d, context %0d) left after a packet with start event %0d, context %0d",
+                             name, start_event - scoreboard.r0_edge, ctx, state.start_event - scoreboard.r0_edge,
+                             state.ctx));
 
-  function automatic void order_step(string name, longint complete_edge, int group, int ctx);
-    bit late;
-    late = 0;
-    if (order_valid) begin
-      if (complete_edge < order_edge)
-        late = 1;
-      else if (complete_edge == order_edge && group < order_group)
-        late = 1;
-      else if (complete_edge == order_edge && group == order_group && ctx >= 0 && order_ctx >= 0 && ctx < order_ctx)
-        late = 1;
-    end
-    if (late)
-      report_error($sformatf("%s (complete at %0d, context %0d) left after a packet complete at %0d, context %0d",
-                             name, complete_edge - scoreboard.r0_edge, ctx, order_edge - scoreboard.r0_edge,
-                             order_ctx));
-    order_valid = 1;
-    order_edge = complete_edge;
-    order_group = group;
-    order_ctx = ctx;
+    // An unknown context keeps the highest known one of its start event
+    if (!state.valid || start_event != state.start_event || ctx > state.ctx)
+      state.ctx = ctx;
+    state.valid = 1;
+    state.start_event = start_event;
   endfunction
 
   // Delivered packet that holds a record, or null
@@ -614,12 +707,6 @@ module nesol_mce_tb;
         if (delivered_log[index].keys[position] == key)
           return delivered_log[index];
     return null;
-  endfunction
-
-  function automatic void check_order(mce_packet packet);
-    if (packet.flag_close && packet.latest_last < packet.close_edge - QUIET_EDGES &&
-        no_accept_between(packet.close_edge - QUIET_EDGES, packet.close_edge))
-      order_step($sformatf("packet %0d", packet.number), packet.close_edge, 1, packet.ctx);
   endfunction
 
   // Packets that ended at or after an edge
@@ -952,7 +1039,8 @@ module nesol_mce_tb;
           host_cut(source);
         scoreboard.core_reset(edge_number);
         model.reset();
-        order_valid = 0;
+        egress_order.valid = 0;
+        latency_pending.delete();
         in_packet = 0;
         out_held = 0;
         packet_end_edges.delete();
@@ -963,7 +1051,6 @@ module nesol_mce_tb;
       core_in_reset = 0;
       core_r0 = edge_number;
       scoreboard.r0_edge = edge_number;
-      last_packet_end = edge_number;
     end
 
     if (core_quiet(edge_number)) begin
@@ -1352,11 +1439,15 @@ module nesol_mce_tb;
   endtask
 
   task automatic print_latency(bit required);
+    latency_judge();
+    if (latency_pending.size() > 0)
+      report_error($sformatf("bench: %0d packets not judged against the latency bound, records still in the block",
+                             latency_pending.size()));
     if (latency_samples > 0) begin
       $display("FIGURE close_to_egress_cycles %0d", latency_max);
       $display("FIGURE close_to_egress_samples %0d", latency_samples);
     end else if (required)
-      report_error("no packet left with egress idle, so the close-to-egress latency was not measured");
+      report_error("no packet left with egress free, so the close-to-egress latency was not measured");
     if (truncated_latency_samples > 0) begin
       $display("FIGURE truncated_close_to_egress_cycles %0d", truncated_latency_max);
       $display("FIGURE truncated_close_to_egress_samples %0d", truncated_latency_samples);
@@ -1543,13 +1634,15 @@ module nesol_mce_tb;
     track_quiet = 0;
   endtask
 
-  // Packets that complete around one edge queue behind a stopped egress.
-  // Every context but the top two holds one packet. A threshold write closes
-  // all but one of them at one edge, with their words long written, and the
-  // remaining one is closed by a one-beat record whose words are written one
-  // edge before, at, or one edge after that edge. The record-closed packet
-  // takes each context in turn.
-  task automatic completion_order_sweep();
+  // Packets whose start events fall around one edge queue behind a stopped
+  // egress. Every context but the top two holds one packet. A threshold
+  // write closes all but one of them at one edge, with their words long
+  // written, and the remaining one is closed by a one-beat record placed one
+  // edge before, at, or one edge after that edge. Its words are written two
+  // edges after its placement, so a packet that starts first can still be
+  // the last to complete. The record-closed packet takes each context in
+  // turn.
+  task automatic start_order_sweep();
     longint close_delay;
     longint lead;
     configure(1024, 200, 65535);
@@ -1558,16 +1651,17 @@ module nesol_mce_tb;
     lead = 3;
 
     for (int ctx = 0; ctx < CONTEXTS - 2; ctx++) begin
-      bit written_at;
-      bit written_after;
-      written_at = 0;
-      written_after = 0;
-      for (int trial = 0; trial < 6 && !(trial >= 3 && written_at && written_after); trial++) begin
+      bit placed_before;
+      bit placed_at;
+      placed_before = 0;
+      placed_at = 0;
+      for (int trial = 0; trial < 6 && !(trial >= 3 && placed_before && placed_at); trial++) begin
         int record_key;
         longint start;
         longint pushed;
-        longint written;
+        longint placed;
         longint close_edge;
+        order_state_t order;
         mce_packet packet;
 
         // Slot 8 + c opens context c. 22 words stay below the threshold of
@@ -1588,7 +1682,7 @@ module nesol_mce_tb;
         fork
           csr_write(ADDR_THRESHOLD, 176);
           begin
-            while (edge_count < start + close_delay + (trial % 3) - 1 - WRITE_EDGES - lead) step();
+            while (edge_count < start + close_delay + (trial % 3) - 1 - PLACE_EDGES - lead) step();
             pushed = edge_count;
             send_record(2, plan_record(8 + ctx, 4), record_key);
           end
@@ -1600,10 +1694,10 @@ module nesol_mce_tb;
         step(8);
         if (error_count > 0) return;
 
-        // Completion keys in the order the packets left
-        order_valid = 0;
+        // Start events and contexts in the order the packets left
+        order.valid = 0;
         close_edge = -1;
-        written = scoreboard.records[record_key].first_edge + WRITE_EDGES;
+        placed = scoreboard.records[record_key].first_edge + PLACE_EDGES;
         foreach (delivered_log[index]) begin
           int first;
           int slot;
@@ -1615,11 +1709,11 @@ module nesol_mce_tb;
           if (slot == ctx) begin
             if (packet.keys.size() != 2 || packet.keys[1] != record_key)
               report_error($sformatf("context %0d: the record-closed packet holds %0d records", ctx, packet.keys.size()));
-            if (packet.close_edge != scoreboard.records[record_key].first_edge + PLACE_EDGES)
-              report_error($sformatf("packet closed by a record accepted at %0d has close time %0d",
+            if (packet.close_edge != placed || packet.start_event != placed)
+              report_error($sformatf("packet closed by a record accepted at %0d has close time %0d and start event %0d",
                                      scoreboard.records[record_key].first_edge - scoreboard.r0_edge,
-                                     packet.close_edge - scoreboard.r0_edge));
-            order_step($sformatf("packet %0d closed by its record", packet.number), written, 0, slot);
+                                     packet.close_edge - scoreboard.r0_edge, packet.start_event - scoreboard.r0_edge));
+            order_step(order, $sformatf("packet %0d closed by its record", packet.number), packet.start_event, slot);
           end else begin
             if (packet.keys.size() != 1 || packet.reason != REASON_THRESHOLD ||
                 scoreboard.records[first].last_edge >= packet.close_edge - QUIET_EDGES)
@@ -1627,20 +1721,20 @@ module nesol_mce_tb;
                                      packet.number, packet.slot));
             if (close_edge < 0 || packet.close_edge < close_edge)
               close_edge = packet.close_edge;
-            order_step($sformatf("packet %0d closed by the write", packet.number), packet.close_edge, 1, slot);
+            order_step(order, $sformatf("packet %0d closed by the write", packet.number), packet.start_event, slot);
           end
         end
         if (close_edge < 0) begin
           report_error("bench: no packet closed by the threshold write");
           return;
         end
-        if (written == close_edge) written_at = 1;
-        if (written == close_edge + 1) written_after = 1;
+        if (placed == close_edge - 1) placed_before = 1;
+        if (placed == close_edge) placed_at = 1;
         close_delay = close_edge - start;
         lead = scoreboard.records[record_key].first_edge - pushed;
       end
-      if (!written_at || !written_after)
-        report_error($sformatf("bench: no record was written at and just after the close edge in context %0d", ctx));
+      if (!placed_before || !placed_at)
+        report_error($sformatf("bench: no record was placed just before and at the close edge in context %0d", ctx));
     end
     track_quiet = 0;
   endtask
@@ -1651,6 +1745,7 @@ module nesol_mce_tb;
   task automatic same_edge_timeouts();
     int slots [9] = '{20, 10, 22, 11, 12, 25, 13, 27, 14};
     int first [9];
+    order_state_t order;
     mce_packet packet;
     configure(1024, 1024, 65535);
 
@@ -1683,7 +1778,7 @@ module nesol_mce_tb;
     set_timeout(40);
     drain();
     set_timeout(65535);
-    order_valid = 0;
+    order.valid = 0;
     foreach (delivered_log[index]) begin
       packet = delivered_log[index];
       foreach (slots[ctx])
@@ -1691,7 +1786,11 @@ module nesol_mce_tb;
           if (packet.reason != REASON_TIMEOUT)
             report_error($sformatf("packet %0d of slot %0d closed with reason %0d after the timeout write",
                                    packet.number, packet.slot, packet.reason));
-          order_step($sformatf("packet %0d of slot %0d", packet.number, packet.slot), packet.close_edge, 1, ctx);
+          if (packet.start_event != packet.close_edge)
+            report_error($sformatf("packet %0d of slot %0d: start event %0d after its timeout close at %0d",
+                                   packet.number, packet.slot, packet.start_event - scoreboard.r0_edge,
+                                   packet.close_edge - scoreboard.r0_edge));
+          order_step(order, $sformatf("packet %0d of slot %0d", packet.number, packet.slot), packet.start_event, ctx);
           first[ctx] = -2;
         end
     end
@@ -1764,15 +1863,15 @@ module nesol_mce_tb;
       end
       step(20 + $urandom_range(7));
     end
-    print_latency(1);
-    if (latency_samples < 8)
-      report_error($sformatf("only %0d probe packets left with egress idle", latency_samples));
     stop_traffic();
     flush();
+    print_latency(1);
+    if (latency_samples < 8)
+      report_error($sformatf("only %0d probe packets left with egress free", latency_samples));
     full_arbitration_latency();
     burst_latency();
     truncated_latency();
-    overtaken_latency();
+    start_order_latency();
     free_context_check();
     paced_close_check();
     check_counters();
@@ -1834,7 +1933,9 @@ module nesol_mce_tb;
   // port starts one to three records at one edge, and about a third of them
   // end with an early tlast, so their zero words are still owed when the
   // packet closes. The egress check holds every packet whose start event
-  // finds egress idle to 16 cycles, or to the bound of truncated records.
+  // finds egress free to 16 cycles, or to the bound of truncated records.
+  // A packet closed earlier in its burst whose record is still arriving
+  // keeps egress busy, so only some bursts give a sample.
   localparam int BURST_TRIALS = 100;
 
   task automatic burst_latency();
@@ -1890,9 +1991,9 @@ module nesol_mce_tb;
     if (burst_samples > 0)
       $display("FIGURE burst_close_to_egress_cycles %0d", burst_max);
     $display("FIGURE burst_close_to_egress_samples %0d", burst_samples);
-    if (burst_samples < BURST_TRIALS + 1)
-      report_error($sformatf("only %0d burst packets left with egress idle, expected one a burst at least",
-                             burst_samples));
+    if (burst_samples < BURST_TRIALS / 5)
+      report_error($sformatf("only %0d burst packets left with egress free in %0d bursts, expected %0d at least",
+                             burst_samples, BURST_TRIALS, BURST_TRIALS / 5));
     latency_part_end();
     configure(1024, 896, 65535);
   endtask
@@ -1996,7 +2097,7 @@ module nesol_mce_tb;
       $display("FIGURE truncated_burst_close_to_egress_cycles %0d", truncated_latency_max);
     $display("FIGURE truncated_burst_close_to_egress_samples %0d", truncated_latency_samples);
     if (truncated_latency_samples < TRUNCATED_TRIALS / 2)
-      report_error($sformatf("only %0d packets of truncated records left with egress idle in %0d bursts",
+      report_error($sformatf("only %0d packets of truncated records left with egress free in %0d bursts",
                              truncated_latency_samples, TRUNCATED_TRIALS));
     latency_part_end();
   endtask
@@ -2046,70 +2147,110 @@ module nesol_mce_tb;
     configure(1024, 896, 65535);
   endtask
 
-  // A packet overtaken at egress. Every context holds 98 to 106 words. Port
-  // 0 sends a 16-word record that takes slot 0's packet past the threshold
-  // and pauses before its last beat, and port 1 then sends a one-beat record
-  // to an empty slot. The paced close of a 106-word packet falls around the
-  // start event of slot 0's packet and completes first, so slot 0's packet
-  // waits for all of its beats.
-  localparam int OVERTAKEN_LATENCY = 35;
+  // A packet closed just after the start event of a packet whose last words
+  // are still being written must leave after it. Slot 0 holds 106 words, or
+  // 124 for a close by threshold, slots 1 to 22 hold 40 to 61 words, and
+  // slot 23 holds 96 words from port 0. Port 0 then sends a 32-word record
+  // that closes slot 23's packet by threshold, and its last beat sets that
+  // packet's start event. A few edges later port 1 closes slot 0's packet,
+  // either paced by egress with a one-beat record to the empty slot 24, or
+  // by threshold with a four-word record to slot 0.
+  function automatic mce_packet packet_since(int slot, longint edge_number);
+    foreach (delivered_log[index])
+      if (delivered_log[index].slot == slot && delivered_log[index].first_out_edge > edge_number)
+        return delivered_log[index];
+    return null;
+  endfunction
 
-  task automatic overtaken_latency();
-    record_plan_t plan;
+  task automatic order_fill(int slot0_last);
+    configure(1024, 1024, 60000);
+    for (int count = 0; count < 3; count++)
+      host_queue[2].push_back(plan_record(0, 32));
+    host_queue[2].push_back(plan_record(0, slot0_last));
+    for (int slot = 1; slot < 23; slot++) begin
+      host_queue[2 + slot % 6].push_back(plan_record(slot, 32));
+      host_queue[2 + slot % 6].push_back(plan_record(slot, 7 + slot));
+    end
+    for (int count = 0; count < 3; count++)
+      host_queue[0].push_back(plan_record(23, 32));
+    while (!hosts_idle()) step();
+    step(40);
+    check_status(CONTEXTS);
+  endtask
+
+  // Gives the edges from the start event of slot 23's packet to the start
+  // event of slot 0's packet and to its own first beat, -1000 when either
+  // packet is missing
+  task automatic order_trial(string name, int delay, bit threshold, output int start_gap, output int latency);
     int closing_key;
-    int probe_key;
-    int latency;
-    int overtaking;
-    mce_packet packet;
-    configure(1024, 896, 65535);
-    fill_contexts();
-
-    plan = plan_record(0, 16);
-    plan.stall_beat = 3;
-    plan.stall_cycles = 30;
-    host_queue[0].push_back(plan);
-    step(33);
-    host_queue[1].push_back(plan_record(30, 1));
+    longint mark;
+    longint start_event;
+    mce_packet late;
+    mce_packet other;
+    start_gap = -1000;
+    latency = -1000;
+    order_fill(threshold ? 28 : 10);
+    mark = edge_count;
+    host_queue[0].push_back(plan_record(23, 32));
+    step(delay);
+    host_queue[1].push_back(threshold ? plan_record(0, 4) : plan_record(24, 1));
     while (!hosts_idle()) step();
     closing_key = host_key[0];
-    probe_key = host_key[1];
     wait_delivered(closing_key, 500);
-    packet = packet_of(closing_key);
-    if (packet == null) begin
-      flush();
+    while (packet_since(0, mark) == null && edge_count < mark + 500)
+      step();
+    late = packet_of(closing_key);
+    other = packet_since(0, mark);
+    flush();
+    if (late == null || other == null) begin
+      report_error($sformatf("%s: the packets of slots 0 and 23 did not both leave", name));
       return;
     end
 
-    if (packet.slot != 0 || packet.reason != REASON_THRESHOLD || packet.words != 114)
-      report_error($sformatf("packet %0d of slot %0d holds %0d words and closed with reason %0d, expected slot 0, 114 words, threshold",
-                             packet.number, packet.slot, packet.words, packet.reason));
-    if (last_ready_low_edge > packet.start_event || packets_since(packet.start_event) != 2)
-      report_error($sformatf("bench: %0d packets ended from the start event of packet %0d on, expected it and one ahead of it",
-                             packets_since(packet.start_event), packet.number));
+    start_event = scoreboard.records[closing_key].last_edge;
+    if (late.slot != 23 || late.words != 128 || late.reason != REASON_THRESHOLD || late.start_event != start_event ||
+        late.close_edge >= start_event)
+      report_error($sformatf("%s: packet %0d of slot %0d holds %0d words, reason %0d, close %0d, start event %0d; expected a threshold close of 128 words before the last beat at %0d",
+                             name, late.number, late.slot, late.words, late.reason,
+                             late.close_edge - scoreboard.r0_edge, late.start_event - scoreboard.r0_edge,
+                             start_event - scoreboard.r0_edge));
+    if (other.words != (threshold ? 128 : 106) || other.reason != (threshold ? REASON_THRESHOLD : REASON_DEMAND))
+      report_error($sformatf("%s: packet %0d of slot 0 holds %0d words and closed with reason %0d", name,
+                             other.number, other.words, other.reason));
+    start_gap = int'(other.start_event - start_event);
+    latency = int'(late.first_out_edge - start_event);
+    $display("FIGURE %s_start_gap_cycles %0d", name, start_gap);
+    $display("FIGURE %s_close_to_egress_cycles %0d", name, latency);
 
-    // Another packet must leave between the start event and the first beat
-    overtaking = -1;
-    foreach (delivered_log[index])
-      if (delivered_log[index].first_out_edge > packet.start_event &&
-          delivered_log[index].first_out_edge < packet.first_out_edge)
-        overtaking = index;
-    if (overtaking < 0)
-      report_error($sformatf("packet %0d of slot 0 was not overtaken: no packet left between its start event at %0d and its first beat at %0d",
-                             packet.number, packet.start_event - scoreboard.r0_edge,
-                             packet.first_out_edge - scoreboard.r0_edge));
-    else if (delivered_log[overtaking].words != 106 || delivered_log[overtaking].reason != REASON_DEMAND)
-      report_error($sformatf("packet %0d of %0d words overtook with reason %0d, expected a paced close of 106 words",
-                             delivered_log[overtaking].number, delivered_log[overtaking].words,
-                             delivered_log[overtaking].reason));
+    // Slot 23's packet starts first and finds egress free
+    if (start_gap > 0 && latency > 16)
+      report_error($sformatf("%s: packet %0d of slot 23 left %0d cycles after its start event at %0d, and packet %0d of slot 0 started %0d cycles later",
+                             name, late.number, latency, start_event - scoreboard.r0_edge, other.number, start_gap));
+  endtask
 
-    latency = int'(packet.first_out_edge - packet.start_event);
-    $display("FIGURE overtaken_close_to_egress_cycles %0d", latency);
-    if (latency > OVERTAKEN_LATENCY)
-      report_error($sformatf("packet %0d of slot 0: first beat %0d cycles after its start event at %0d, above %0d, the listed figure of a known miss",
-                             packet.number, latency, packet.start_event - scoreboard.r0_edge, OVERTAKEN_LATENCY));
-    flush();
-    if (scoreboard.records[probe_key].state != RECORD_DELIVERED)
-      report_error("record of port 1 to slot 30 not delivered after the flush");
+  task automatic start_order_latency();
+    int start_gap;
+    int latency;
+    int threshold_gaps;
+
+    // Paced close at the first and the second edge after the start event
+    for (int delay = 11; delay <= 12; delay++) begin
+      order_trial($sformatf("start_order_paced_t%0d", delay), delay, 0, start_gap, latency);
+      if (start_gap < 1 || start_gap > 2)
+        report_error($sformatf("bench: the paced close for a record offered %0d edges after port 0's started %0d cycles after slot 23's packet, expected 1 or 2",
+                               delay, start_gap));
+    end
+
+    // Threshold close around the start event
+    threshold_gaps = 0;
+    for (int delay = 9; delay <= 14; delay++) begin
+      order_trial($sformatf("start_order_threshold_t%0d", delay), delay, 1, start_gap, latency);
+      if (start_gap == 1 || start_gap == 2)
+        threshold_gaps++;
+    end
+    if (threshold_gaps == 0)
+      report_error("bench: no threshold close of slot 0 fell one or two cycles after the start event of slot 23's packet");
+    configure(1024, 896, 65535);
   endtask
 
   // A record that closes a packet of its full slot while contexts stand
@@ -3060,7 +3201,7 @@ module nesol_mce_tb;
     // Context numbers and the order of packets complete at about one edge
     exact_mode = 0;
     same_edge_timeouts();
-    completion_order_sweep();
+    start_order_sweep();
     check_status(0);
     check_counters();
   endtask
@@ -3899,7 +4040,7 @@ module nesol_mce_tb;
 
     // Watchdog at about twice the length of a passing run
     case (test_name)
-      "latency": edge_limit = 80000;
+      "latency": edge_limit = 110000;
       "framing", "backpressure": edge_limit = 9000;
       "single": edge_limit = 80000;
       "csr": edge_limit = 36000;
@@ -3912,7 +4053,7 @@ module nesol_mce_tb;
     exact_mode = 0;
     track_quiet = 0;
     last_transfer_edge = -1000000;
-    order_valid = 0;
+    egress_order.valid = 0;
     finished = 0;
     wake_check = 0;
     idle_check = 0;
@@ -3928,7 +4069,12 @@ module nesol_mce_tb;
     ready_hold = 0;
     last_ready_low_edge = 0;
     in_packet = 0;
-    last_packet_end = 0;
+    packet_ready_low = 0;
+    latency_pending.delete();
+    egress_log.delete();
+    egress_log_base = 0;
+    unsent_keys.delete();
+    unsent_first.delete();
     out_held = 0;
     core_in_reset = 0;
     core_e0 = -1;
