@@ -2585,8 +2585,10 @@ module nesol_mce_tb;
     set_profiles(stream);
     measure_stream("allslots32", 500, 2000, 1);
 
-    // The hardest stream again, with slots drawn under another name
+    // The hardest stream again, with slots drawn under other names
     measure_stream("allslots32_redraw", 500, 2000, 1);
+    for (int draw = 3; draw <= 8; draw++)
+      measure_stream($sformatf("allslots32_draw%0d", draw), 500, 2000, 1);
     mixed_windows();
     stop_traffic();
     flush();
@@ -4045,7 +4047,7 @@ module nesol_mce_tb;
       "single": edge_limit = 80000;
       "csr": edge_limit = 36000;
       "reset": edge_limit = 14000;
-      "demand": edge_limit = 80000;
+      "demand": edge_limit = 140000;
       "idle": edge_limit = 60000;
       "packing": edge_limit = 90000;
       default: edge_limit = 18000;
