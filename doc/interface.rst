@@ -246,9 +246,11 @@ Packets leave in the order of their start events. A packet's start event is
 the later of the edge at which it was closed (the close time in its header)
 and the edge at which the last beat of any of its records was accepted; for
 a record with a late ``tlast`` that beat is beat ``N - 1``. Packets with the
-same start event leave in the order of their context numbers. A packet
-leaves once every word of its records has been written, and the packets
-after it wait until then.
+same start event leave in the order of their context numbers. Where the
+edge at which a context frees (see Packing) leaves open which context such
+a packet took, their order is free. A packet is complete when it is closed
+and every word of its records, zero words included, has been written. It
+leaves once it is complete, and the packets after it wait until then.
 
 Packing
 -------

@@ -291,7 +291,10 @@ adds one edge, and a truncated record adds one edge for each zero chunk, that
 is for each eight zero words beyond the four that a lone tail beat carries.
 Because urgent sources go in the order of their closes, the chunks still owed
 to a closed packet wait only for those owed to packets that closed before
-it.
+it. They also wait for one another, one grant a cycle: when eight ports
+each still hold a chunk of the packet at its start event, the last of them
+enters the A register seven edges after the first, and the first beat comes
+17 cycles after the start event.
 
 Throughput
 ----------
