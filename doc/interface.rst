@@ -465,17 +465,27 @@ A packet's close-to-egress latency runs from its start event to the edge at
 which its first beat is transferred on the egress port. When egress is free
 at the start event, that is every other packet closed by then has been
 transferred, and ``out_tready`` stays high, the latency is at most 16
-cycles, unless the packet holds a record cut short by an early ``tlast``.
-The zero words of such a record are written after its last beat,
-up to eight words a cycle, and the packet waits for them, so its latency can
-exceed 16 cycles. Four 32-word records cut on their first beat in one packet
-take 20 cycles, five 25-word records 23, and bursts of such records up to
-23. This misses the specification's 16 cycles and is listed in
-``signoff/pending``. A packet closed after the start event has a later start
-event and leaves after the packet. While a packet is closed but not complete, the rest of
-its records goes ahead of all other traffic. Among such packets the one
-closed first goes first, and records whose packets closed at the same edge
-go in port order.
+cycles, with two exceptions that miss the specification's 16 cycles and are
+listed in ``signoff/pending``:
+
+* The packet holds records of all eight ports whose last beats are still in
+  their ingress buffers at the start event. One chunk is granted a cycle,
+  so the last of them enters the A register seven edges after the first,
+  and the first beat can come 17 cycles after the start event.
+* The packet holds a record cut short by an early ``tlast``. The zero words
+  of such a record are written after its last beat, up to eight words a
+  cycle, and the packet waits for them. Four 32-word records cut on their
+  first beat in one packet take 20 cycles, five 25-word records 23, and
+  eight 16-word records from eight ports, each cut on its second beat, 25.
+
+A packet closed after the start event has a later start event and leaves
+after the packet. While a packet is closed but not complete, the rest of its
+records goes ahead of all other traffic. Among such packets the one closed
+first goes first, and records whose packets closed at the same edge go in
+port order. A packet at the head of the egress queue can therefore wait for
+chunks of a packet that closed earlier and still waits for beats from its
+hosts. Egress is not free for it by the definition above, because that
+packet was closed by its start event and has not been transferred.
 
 CSR port
 --------
