@@ -582,12 +582,13 @@ runs in ``runs/``.
        leaves first, and the first packet's first beat came 35 cycles after
        its start event with egress idle.
      - serious
-     - None in the design. Egress would have to take complete packets in
-       close order among those whose hosts owe no beat. The interface
-       states the exception and the miss is listed as pending.
-     - ``latency`` run (overtaken packet, held to its listed figure)
-     - misses: 35 cycles, held to that listed figure; the case checks that
-       a 106-word packet leaves between the start event and the first beat
+     - Egress takes packets in the order of their start events, each once
+       it is complete (commit ``82475af``).
+     - ``latency`` run (start order: paced closes one and two edges after
+       the start event, threshold closes around it)
+     - passes: 11 cycles for the paced closes and for threshold closes two
+       or more edges after the start event; the case gives 35 and 36 on
+       the RTL before ``82475af``
    * - B25
      - The interface's edges of the paced close left out a record behind a
        record cut short by an early ``tlast`` (checked only after its last
@@ -600,3 +601,59 @@ runs in ``runs/``.
      - ``latency`` run (check edge behind a cut record)
      - passes: the close falls 6 edges after the first beat of a one-beat
        record ahead, and 10 after a cut one, within the interface's bound
+
+   * - B26
+     - Eight ports each send an 8-word record to one slot and pause after
+       beat 0. The eighth placement closes the packet, and all eight hosts
+       send their last beat at one edge, the start event. The eight chunks
+       are granted one a cycle, and the first beat leaves 17 cycles after
+       the start event with egress free. Seven ports give 16.
+     - serious
+     - None in the design. The chunks share one grant a cycle, and egress
+       starts a packet only once every row of it is written. The interface
+       states the exception, and the miss is listed as pending.
+     - ``latency`` run (chunks of eight and seven ports at the start event)
+     - misses: 17 cycles, held to that listed figure
+   * - B27
+     - Four ports place 32-word records in packet A, which closes by
+       threshold, and pause. Port 4's record closes packet B and ends, and
+       the four ports resume. Their chunks go first because A closed first,
+       although B is ahead of A in the egress queue, and B's first beat
+       leaves 21 to 23 cycles after its start event with the egress port
+       idle.
+     - minor
+     - None in the design. A was closed before B's start event and had not
+       been transferred, so egress is not free for B. Granting the chunks
+       of queued packets first needs 53.03% utilization against 52 +- 1%
+       (run 24). The interface states the wait.
+     - ``latency`` run (head of the queue behind chunks of a packet closed
+       earlier)
+     - passes: B leaves before A and is not counted as finding egress free
+   * - B28
+     - Eight ports each send a 16-word record to one packet and pause
+       after beat 0, then all send beat 1 with an early ``tlast`` at one
+       edge. Sixteen chunks are owed, and the first beat leaves 25 cycles
+       after the start event, above the 23 that the interface gave.
+     - serious
+     - None in the design (row B20). The interface gives 25 and the bench
+       holds packets with cut records to it.
+     - ``latency`` run (cut records of eight ports)
+     - misses: 25 cycles, held to that listed figure
+   * - B29
+     - Packets with one start event leave in context order, but which
+       context a new packet takes can depend on the edge at which egress
+       frees a context, which gaps in ``out_tready`` leave open.
+     - minor
+     - The interface says that the order of such packets is free where
+       their contexts are open.
+     - ``packing`` run (order check keyed by context where the bench knows
+       it)
+     - passes
+   * - B30
+     - The interface used the word complete without defining it.
+     - minor
+     - The interface defines a complete packet in its egress order
+       paragraph.
+     - every bench run (the scoreboard checks every word of each packet
+       that leaves)
+     - passes

@@ -345,7 +345,10 @@ whose close rule is the same. The margin
 is therefore thin. Streams that the bench's windows do not draw hold 25 over
 20,000 cycles, but from an empty block the first 2,000 cycles after 500 of
 32-byte records over 24 slots take as little as 22.85 bytes a cycle in
-(run 23, listed in ``signoff/pending``). The slot check keeps records that
+(run 23, listed in ``signoff/pending``). There every slot soon has an open
+packet and no port wants a context, so only thresholds and timeouts close
+packets. The packets fill together while egress idles, and reach the
+threshold together (run 25). The slot check keeps records that
 could only fail out of the fit stage, and the records that still fail are
 mostly those whose slot lost its packet after the check.
 

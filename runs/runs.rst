@@ -263,3 +263,27 @@ means the stage was not reached or the figure was not measured.
      - -
      - -
      - :doc:`23_stream_windows`
+   * - 24
+     - synthesis and bench of urgent chunks of queued packets first, two
+       trials on ``82475af``: urgency from the join makes bursts of cut
+       records 24 cycles; queued sources first pass the bench at 53.03%
+       utilization; not adopted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,122.6 (synthesis)
+     - :doc:`24_queue_first`
+   * - 25
+     - bench and synthesis of a close for an egress that runs dry: every
+       stream of run 23 at 25 or more except the all-slot stream after the
+       workload mix (24.96 in), bench examples of the paced close fail,
+       53.05% utilization; not adopted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,128.2 (synthesis)
+     - :doc:`25_dry_close`

@@ -65,8 +65,10 @@ of 32- to 256-byte records over 1 to 32 slots holds 25 B/cycle in and out,
 and so do the streams outside the bench's draws that run 23 measured, over
 20,000 cycles and in every 2,000-cycle part of them. From an empty block,
 though, the first 2,000 cycles after 500 of 32-byte records over 24 slots
-reach only 22.85 B/cycle in at one seed, and their cause has not been
-traced.
+reach only 22.85 B/cycle in at one seed. The packets opened together fill
+together while egress idles and then close together (run 25). A close for
+an egress that runs dry mends it but does not fit the frozen outline (run
+25, `runs/25_dry_close.patch`, which applies at `a703229`).
 A packet that holds a record cut short by an early `tlast` waits for that
 record's zero words and can leave egress up to 23 cycles after its start
 event, against 16. Zero chunks of up to three rows bring that to 19 but do
