@@ -177,12 +177,17 @@ module nesol_mce_tb;
   int latency_samples;
   int truncated_latency_max;
   int truncated_latency_samples;
+  int eight_port_latency_max;
+  int eight_port_latency_samples;
 
-  // Close-to-egress bound of a packet that may still owe zero words of a cut
-  // record at its start event, a known miss of the 16-cycle bound. Each zero
-  // chunk still owed delays its last row by one edge. The bound is the worst
-  // figure that the latency run measured at seeds 1 to 12.
-  localparam int TRUNCATED_LATENCY = 23;
+  // Close-to-egress bounds of the two listed misses of the 16-cycle bound.
+  // A packet that may still owe zero words of a cut record at its start
+  // event waits for them, up to eight words a cycle, and eight 16-word
+  // records cut on beat 1 from eight ports at one edge take 25 cycles. A
+  // packet that holds records of all eight ports whose last beats may still
+  // be in their ingress buffers waits for one chunk grant a cycle, 17.
+  localparam int TRUNCATED_LATENCY = 25;
+  localparam int EIGHT_PORT_LATENCY = 17;
 
   function automatic record_plan_t plan_record(int slot, int length);
     record_plan_t plan;
@@ -441,11 +446,12 @@ module nesol_mce_tb;
   logic [31:0] held_tkeep;
   logic held_tlast;
 
-  // A cut record has written its zero words by 16 edges after its last beat
-  // when no beat of another record is accepted and no egress beat is
-  // transferred from 16 edges before its first beat to that edge. Only the
-  // logs of the last 4,000 edges are kept, so older records count as owing.
-  function automatic bit cut_settled(int key, longint start_event);
+  // A record has written every word, zero words included, by 16 edges after
+  // its last beat when no beat of another record is accepted and no egress
+  // beat is transferred from 16 edges before its first beat to that edge.
+  // Only the logs of the last 4,000 edges are kept, so older records count
+  // as unsettled.
+  function automatic bit record_settled(int key, longint start_event);
     longint first;
     longint last;
     first = scoreboard.records[key].first_edge;
@@ -466,9 +472,20 @@ module nesol_mce_tb;
   function automatic bit owes_zero_words(mce_packet packet);
     foreach (packet.keys[index])
       if (scoreboard.records[packet.keys[index]].data_words < scoreboard.records[packet.keys[index]].length &&
-          !cut_settled(packet.keys[index], packet.start_event))
+          !record_settled(packet.keys[index], packet.start_event))
         return 1;
     return 0;
+  endfunction
+
+  // Chunks granted one a cycle: the packet holds a record of every port
+  // whose last beat may still be in its ingress buffer at the start event
+  function automatic bit owes_chunks_of_all_ports(mce_packet packet);
+    bit [SOURCES-1:0] owing;
+    owing = '0;
+    foreach (packet.keys[index])
+      if (!record_settled(packet.keys[index], packet.start_event))
+        owing[scoreboard.records[packet.keys[index]].source] = 1;
+    return &owing;
   endfunction
 
   // Free egress
@@ -484,19 +501,23 @@ module nesol_mce_tb;
     longint last_out_edge;
   } egress_entry_t;
 
+  typedef enum {LATENCY_PLAIN, LATENCY_EIGHT_PORTS, LATENCY_TRUNCATED} latency_class_t;
+
   typedef struct {
     int number;
     int slot;
     longint start_event;
     longint first_out_edge;
     longint index;
-    bit owes;
+    latency_class_t bound_class;
+    int latency;
   } latency_entry_t;
 
   localparam int EGRESS_LOG_SIZE = 4096;
   egress_entry_t egress_log[$];
   longint egress_log_base;
   latency_entry_t latency_pending[$];
+  latency_entry_t latency_judged[$];
   int unsent_keys[$];
   longint unsent_first[$];
 
@@ -547,28 +568,56 @@ module nesol_mce_tb;
     entry.start_event = packet.start_event;
     entry.first_out_edge = packet_first_edge;
     entry.index = egress_log_base + egress_log.size() - 1;
-    entry.owes = owes_zero_words(packet);
+    entry.latency = int'(packet_first_edge - packet.start_event);
+    if (owes_zero_words(packet))
+      entry.bound_class = LATENCY_TRUNCATED;
+    else if (owes_chunks_of_all_ports(packet))
+      entry.bound_class = LATENCY_EIGHT_PORTS;
+    else
+      entry.bound_class = LATENCY_PLAIN;
     latency_pending.push_back(entry);
   endfunction
 
   function automatic void latency_check(latency_entry_t entry);
     int latency;
-    latency = int'(entry.first_out_edge - entry.start_event);
-    if (entry.owes) begin
-      truncated_latency_samples++;
-      if (latency > truncated_latency_max) truncated_latency_max = latency;
-      if (latency > TRUNCATED_LATENCY)
-        report_error($sformatf("packet %0d of slot %0d may owe zero words: first beat at edge %0d, %0d cycles after its start event at %0d with egress free, above %0d, the listed figure of a known miss",
-                               entry.number, entry.slot, entry.first_out_edge - scoreboard.r0_edge, latency,
-                               entry.start_event - scoreboard.r0_edge, TRUNCATED_LATENCY));
-    end else begin
-      latency_samples++;
-      if (latency > latency_max) latency_max = latency;
-      if (latency > 16)
-        report_error($sformatf("packet %0d of slot %0d: first beat at edge %0d, %0d cycles after its start event at %0d with egress free",
-                               entry.number, entry.slot, entry.first_out_edge - scoreboard.r0_edge, latency,
-                               entry.start_event - scoreboard.r0_edge));
-    end
+    int bound;
+    string why;
+    latency = entry.latency;
+    case (entry.bound_class)
+      LATENCY_TRUNCATED: begin
+        truncated_latency_samples++;
+        if (latency > truncated_latency_max) truncated_latency_max = latency;
+        bound = TRUNCATED_LATENCY;
+        why = ", may owe zero words, above the listed figure of that known miss";
+      end
+      LATENCY_EIGHT_PORTS: begin
+        eight_port_latency_samples++;
+        if (latency > eight_port_latency_max) eight_port_latency_max = latency;
+        bound = EIGHT_PORT_LATENCY;
+        why = ", may owe chunks of all eight ports, above the listed figure of that known miss";
+      end
+      default: begin
+        latency_samples++;
+        if (latency > latency_max) latency_max = latency;
+        bound = 16;
+        why = "";
+      end
+    endcase
+    latency_judged.push_back(entry);
+    if (latency_judged.size() > 64)
+      void'(latency_judged.pop_front());
+    if (latency > bound)
+      report_error($sformatf("packet %0d of slot %0d: first beat at edge %0d, %0d cycles after its start event at %0d with egress free%s, bound %0d",
+                             entry.number, entry.slot, entry.first_out_edge - scoreboard.r0_edge, latency,
+                             entry.start_event - scoreboard.r0_edge, why, bound));
+  endfunction
+
+  // Class that a recent packet was judged in, -1 when it was not judged
+  function automatic int judged_class(int number);
+    foreach (latency_judged[index])
+      if (latency_judged[index].number == number)
+        return int'(latency_judged[index].bound_class);
+    return -1;
   endfunction
 
   // Judge the waiting packets whose start event no record in the block
@@ -1452,6 +1501,10 @@ module nesol_mce_tb;
       $display("FIGURE truncated_close_to_egress_cycles %0d", truncated_latency_max);
       $display("FIGURE truncated_close_to_egress_samples %0d", truncated_latency_samples);
     end
+    if (eight_port_latency_samples > 0) begin
+      $display("FIGURE eight_port_close_to_egress_cycles %0d", eight_port_latency_max);
+      $display("FIGURE eight_port_close_to_egress_samples %0d", eight_port_latency_samples);
+    end
   endtask
 
   // Exact runs: send one record once its placement is certain. Returns 0
@@ -1871,6 +1924,8 @@ module nesol_mce_tb;
     full_arbitration_latency();
     burst_latency();
     truncated_latency();
+    paused_hosts_latency();
+    closed_earlier_latency();
     start_order_latency();
     free_context_check();
     paced_close_check();
@@ -1933,7 +1988,7 @@ module nesol_mce_tb;
   // port starts one to three records at one edge, and about a third of them
   // end with an early tlast, so their zero words are still owed when the
   // packet closes. The egress check holds every packet whose start event
-  // finds egress free to 16 cycles, or to the bound of truncated records.
+  // finds egress free to 16 cycles, or to the bound of its listed miss.
   // A packet closed earlier in its burst whose record is still arriving
   // keeps egress busy, so only some bursts give a sample.
   localparam int BURST_TRIALS = 100;
@@ -1987,7 +2042,8 @@ module nesol_mce_tb;
     burst_quiet(QUIET_EDGES);
 
     burst_max = latency_max > truncated_latency_max ? latency_max : truncated_latency_max;
-    burst_samples = latency_samples + truncated_latency_samples;
+    if (eight_port_latency_max > burst_max) burst_max = eight_port_latency_max;
+    burst_samples = latency_samples + truncated_latency_samples + eight_port_latency_samples;
     if (burst_samples > 0)
       $display("FIGURE burst_close_to_egress_cycles %0d", burst_max);
     $display("FIGURE burst_close_to_egress_samples %0d", burst_samples);
@@ -2006,14 +2062,17 @@ module nesol_mce_tb;
   endtask
 
   // Latency figures of one part of a run, merged into the run's at its end
-  int part_saved [4];
+  int part_saved [6];
 
   function automatic void latency_part_start();
-    part_saved = '{latency_max, latency_samples, truncated_latency_max, truncated_latency_samples};
+    part_saved = '{latency_max, latency_samples, truncated_latency_max, truncated_latency_samples,
+                   eight_port_latency_max, eight_port_latency_samples};
     latency_max = 0;
     latency_samples = 0;
     truncated_latency_max = 0;
     truncated_latency_samples = 0;
+    eight_port_latency_max = 0;
+    eight_port_latency_samples = 0;
   endfunction
 
   function automatic void latency_part_end();
@@ -2021,6 +2080,8 @@ module nesol_mce_tb;
     latency_samples += part_saved[1];
     if (part_saved[2] > truncated_latency_max) truncated_latency_max = part_saved[2];
     truncated_latency_samples += part_saved[3];
+    if (part_saved[4] > eight_port_latency_max) eight_port_latency_max = part_saved[4];
+    eight_port_latency_samples += part_saved[5];
   endfunction
 
   // One packet of truncated records to slot 0, one record from each of
@@ -2144,6 +2205,175 @@ module nesol_mce_tb;
     settled_truncated_packet(32, 0);
     settled_truncated_packet(25, 1);
     truncated_bursts();
+    configure(1024, 896, 65535);
+  endtask
+
+  // Wait until the hosts of ports 0 to ports - 1 pause before the given beat
+  task automatic pause_hosts(int ports, int beat);
+    int guard;
+    bit paused;
+    guard = 0;
+    do begin
+      step();
+      guard++;
+      paused = 1;
+      for (int source = 0; source < ports; source++)
+        if (!(host_busy[source] && host_beat[source] == beat && host_wait[source] > 0))
+          paused = 0;
+    end while (!paused && guard < 2000);
+    if (!paused)
+      report_error($sformatf("bench: hosts of ports 0 to %0d did not pause after beat %0d", ports - 1, beat - 1));
+  endtask
+
+  // One packet of slot 5 with a record from each of ports 0 up, every host
+  // pausing after beat 0. The last placement reaches the threshold, and all
+  // hosts then send beat 1 at one edge, the packet's start event. The chunks
+  // of those beats are still in the ingress buffers when the packet closes.
+  task automatic paused_hosts_packet(int ports, int length, int last_beat, latency_class_t expected_class);
+    record_plan_t plan;
+    int keys [$];
+    int latency;
+    string name;
+    mce_packet packet;
+    configure(1024, 8 * ports * length, 65535);
+    burst_quiet(QUIET_EDGES);
+    for (int source = 0; source < ports; source++) begin
+      plan = plan_record(5, length);
+      plan.stall_beat = 1;
+      plan.stall_cycles = 100000;
+      if (last_beat < ceil_div(length, 4) - 1)
+        plan.early_beat = last_beat;
+      host_queue[source].push_back(plan);
+    end
+    pause_hosts(ports, 1);
+    step(40);
+    for (int source = 0; source < ports; source++) begin
+      host_wait[source] = 0;
+      keys.push_back(host_key[source]);
+    end
+    foreach (keys[index])
+      wait_delivered(keys[index], 500);
+    packet = packet_of(keys[0]);
+    if (packet == null) return;
+
+    name = $sformatf("paused_%0dx%0d_beat%0d", ports, length, last_beat);
+    if (packet.reason != REASON_THRESHOLD || packet.keys.size() != ports || packet.close_edge >= packet.start_event)
+      report_error($sformatf("%s: packet %0d holds %0d records and closed with reason %0d at %0d, start event at %0d",
+                             name, packet.number, packet.keys.size(), packet.reason,
+                             packet.close_edge - scoreboard.r0_edge, packet.start_event - scoreboard.r0_edge));
+    foreach (keys[index])
+      if (scoreboard.records[keys[index]].last_edge != packet.start_event)
+        report_error($sformatf("bench: %s: last beat of port %0d at %0d, start event at %0d", name, index,
+                               scoreboard.records[keys[index]].last_edge - scoreboard.r0_edge,
+                               packet.start_event - scoreboard.r0_edge));
+    if (judged_class(packet.number) != int'(expected_class))
+      report_error($sformatf("%s: packet %0d judged in latency class %0d, expected %0s", name, packet.number,
+                             judged_class(packet.number), expected_class.name()));
+    latency = int'(packet.first_out_edge - packet.start_event);
+    $display("FIGURE %s_close_to_egress_cycles %0d", name, latency);
+  endtask
+
+  task automatic paused_hosts_latency();
+    paused_hosts_packet(8, 8, 1, LATENCY_EIGHT_PORTS);
+    paused_hosts_packet(7, 8, 1, LATENCY_PLAIN);
+    paused_hosts_packet(8, 16, 1, LATENCY_TRUNCATED);
+    configure(1024, 896, 65535);
+  endtask
+
+  // Packet A of slot 1 closes by threshold on 32-word records of ports 0 to
+  // 3, whose hosts pause after beat 1. Slot 2 holds 112 words, and port 4
+  // sends a 16-word record whose first chunk closes packet B. B's start
+  // event is the last beat of that record. Ports 0 to 3 resume at the given
+  // edge from port 4's first beat. A closed before B's start event and has
+  // not left, so egress is not free for B, and B leaves first.
+  task automatic closed_earlier_packet(int resume, int expected_latency);
+    record_plan_t plan;
+    int waiting [4];
+    int probe;
+    longint mark;
+    int latency;
+    string name;
+    mce_packet first;
+    mce_packet later;
+    configure(1024, 1024, 65535);
+    burst_quiet(QUIET_EDGES);
+    for (int count = 0; count < 4; count++)
+      host_queue[5].push_back(plan_record(2, 28));
+    while (!hosts_idle()) step();
+    for (int source = 0; source < 4; source++) begin
+      plan = plan_record(1, 32);
+      plan.stall_beat = 2;
+      plan.stall_cycles = 100000;
+      host_queue[source].push_back(plan);
+    end
+    pause_hosts(4, 2);
+    step(40);
+
+    // Port 4's first beat is accepted at the edge after one at which it is
+    // offered and ready. A released host offers its next beat two edges
+    // after the release.
+    host_queue[4].push_back(plan_record(2, 16));
+    do
+      step();
+    while (!(in_tvalid[4] && in_tready[4]));
+    mark = edge_count + 1;
+    step(resume - 1);
+    for (int source = 0; source < 4; source++)
+      host_wait[source] = 0;
+    while (host_queue[4].size() > 0) step();
+    probe = host_key[4];
+    for (int source = 0; source < 4; source++)
+      waiting[source] = host_key[source];
+    wait_delivered(probe, 500);
+    foreach (waiting[index])
+      wait_delivered(waiting[index], 500);
+    latency_judge();
+    first = packet_of(waiting[0]);
+    later = packet_of(probe);
+    if (first == null || later == null) return;
+
+    name = $sformatf("closed_earlier_resume%0d", resume);
+    if (scoreboard.records[probe].first_edge != mark)
+      report_error($sformatf("bench: %s: port 4's first beat at %0d, not at the planned edge", name,
+                             scoreboard.records[probe].first_edge - scoreboard.r0_edge));
+    if (first.slot != 1 || first.words != 128 || first.keys.size() != 4 || first.reason != REASON_THRESHOLD)
+      report_error($sformatf("%s: packet %0d of slot %0d holds %0d words in %0d records, reason %0d; expected A of slot 1",
+                             name, first.number, first.slot, first.words, first.keys.size(), first.reason));
+    if (later.slot != 2 || later.words != 128 || later.keys.size() != 5 || later.reason != REASON_THRESHOLD ||
+        later.start_event != scoreboard.records[probe].last_edge)
+      report_error($sformatf("%s: packet %0d of slot %0d holds %0d words in %0d records, reason %0d, start event %0d; expected B of slot 2",
+                             name, later.number, later.slot, later.words, later.keys.size(), later.reason,
+                             later.start_event - scoreboard.r0_edge));
+    if (first.close_edge >= later.start_event)
+      report_error($sformatf("bench: %s: packet A closed at %0d, not before B's start event at %0d", name,
+                             first.close_edge - scoreboard.r0_edge, later.start_event - scoreboard.r0_edge));
+
+    // B leaves before A and is not judged with egress free
+    if (later.first_out_edge >= first.first_out_edge)
+      report_error($sformatf("%s: packet B left at %0d, after packet A at %0d", name,
+                             later.first_out_edge - scoreboard.r0_edge, first.first_out_edge - scoreboard.r0_edge));
+    if (judged_class(later.number) >= 0)
+      report_error($sformatf("%s: packet B judged with egress free, but packet A closed at %0d before its start event at %0d",
+                             name, first.close_edge - scoreboard.r0_edge, later.start_event - scoreboard.r0_edge));
+    foreach (latency_pending[index])
+      if (latency_pending[index].number == later.number)
+        report_error($sformatf("bench: %s: packet B still waits to be judged after packet A left", name));
+
+    latency = int'(later.first_out_edge - later.start_event);
+    $display("FIGURE %s_close_to_egress_cycles %0d", name, latency);
+    if (latency > expected_latency)
+      report_error($sformatf("%s: packet B left %0d cycles after its start event, above %0d", name, latency,
+                             expected_latency));
+  endtask
+
+  // B has no bound of its own, because egress is not free for it, so each
+  // resume edge is held to the figure measured on the current design. Hosts
+  // that resume at the first two edges hold back port 4's later beats, which
+  // moves B's start event.
+  task automatic closed_earlier_latency();
+    int resume_cycles [5] = '{10, 10, 21, 22, 23};
+    foreach (resume_cycles[index])
+      closed_earlier_packet(index + 1, resume_cycles[index]);
     configure(1024, 896, 65535);
   endtask
 
