@@ -10,8 +10,9 @@ ports is defined in :doc:`interface`, and the design itself in :doc:`plan`.
 The figures on this page come from run 18 (``runs/18_layout.rst``), which
 laid out the RTL of commit ``9978a0d`` to GDS and hand-off views. The
 current RTL differs from it in the close on demand (commits ``0339975`` and
-``33a761b``), which changes the behaviour at the ports but no port, clock,
-mode or constraint, and its layout (run 22) has not reached the sign-off.
+``33a761b``) and in the egress order (commit ``82475af``), which change the
+behaviour at the ports but no port, clock, mode or constraint, and its
+layout (run 26) has not reached the sign-off.
 Its sign-off (``signoff run --record``) says ``SIGNOFF PASS nesol_mce``
 (28 checks, among them timing, clocks, electrical, IR drop, DRC and LVS).
 The release bars (``signoff run --release``) were not run on this build.

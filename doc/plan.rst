@@ -510,9 +510,9 @@ nothing was added or left out to meet a figure. The estimate is therefore
 76,000 cells at synthesis and about 86,000 in the final netlist (86,405 in
 run 08, with scan, the clock tree and timing and hold repair), against the
 specification's limit of 100,000 cells, which stays. The RTL with the close
-paced by egress (commit ``33a761b``) synthesizes to 77,115 cells and
-10,027.6 um2 of standard cells, 52.77% of the frozen core at the floorplan
-(run 22). Synthesis moves the area of versions that differ by a few gates
+paced by egress and the egress order by start event (commit ``82475af``)
+synthesizes to 77,005 cells and 10,002.3 um2 of standard cells, 52.70% of
+the frozen core at the floorplan (run 26). Synthesis moves the area of versions that differ by a few gates
 by up to about 90 um2, that is 0.2% of the core, so a figure near the
 tolerance of 52 +- 1% is read from the floorplan of the version itself.
 

@@ -45,19 +45,24 @@ hand-off view. Every own check has been seen to fail on a planted defect
 build. Its hand-off views carry commit `9978a0d` in their manifest, and a
 hand-off that must be signed off takes that commit.
 
-Two RTL changes came after it. Commit `0339975` brings in the close paced
-by egress: a close on demand at a decision only for a slot that already
-holds four open packets, and every other close on demand paced by egress
-(runs 19 and 20). Commit `33a761b` lets a record that finds no place be
-decided again at once while a context is free, because a record to a full
-slot whose packets held paused records waited for a free event beside 20
-free contexts. Bench, coverage and mutants pass on the current RTL
-(figures in the table below). Its layout, run 22 (`runs/22_layout.rst`),
-is in progress on the development machine: global routing left no
-congestion and setup at -16.7 ps at SS with global-route parasitics (run
-18: -6.2 ps), and detailed routing ended with 0 violations. The ECO stage,
-the final stage, the views and the sign-off remain, about 5 h on that
-machine.
+Three RTL changes came after it. Commit `0339975` brings in the close
+paced by egress: a close on demand at a decision only for a slot that
+already holds four open packets, and every other close on demand paced by
+egress (runs 19 and 20). Commit `33a761b` lets a record that finds no place
+be decided again at once while a context is free, because a record to a
+full slot whose packets held paused records waited for a free event beside
+20 free contexts. Commit `82475af` makes egress take packets in the order
+of their start events, each once it is complete: in completion order, a
+packet closed paced by egress just after another packet's start event left
+first, and the other packet's first beat came 35 cycles after its start
+event (now 11). Bench, coverage and mutants pass on the current RTL
+(figures in the table below). Its layout, run 26 (`runs/26_layout.rst`),
+is in progress on the development machine: the floorplan reads 52.70%,
+global routing left no congestion and setup at -5.7 ps at SS with
+global-route parasitics (run 18: -6.2 ps), and detailed routing has
+started. The ECO stage, the final stage, the views and the sign-off
+remain. Run 22, the layout of `33a761b`, was stopped after detailed
+routing.
 
 **Open targets.** These misses of the specification are listed in
 `signoff/pending`, each with its figure (table below). Every bench window
@@ -70,12 +75,13 @@ together while egress idles and then close together (run 25). A close for
 an egress that runs dry mends it but does not fit the frozen outline (run
 25, `runs/25_dry_close.patch`, which applies at `a703229`).
 A packet that holds a record cut short by an early `tlast` waits for that
-record's zero words and can leave egress up to 23 cycles after its start
-event, against 16. Zero chunks of up to three rows bring that to 19 but do
-not fit the frozen outline (run 21, `runs/21_zero_rows.patch`, which
-applies at `0339975`). A packet whose start event finds egress idle can
-also leave behind a packet closed in the next few edges that completes
-first, 35 cycles after its start event in a directed case.
+record's zero words and can leave egress up to 25 cycles after its start
+event, against 16. Zero chunks of up to three rows bring the directed cases
+of four and five cut records to 16 and 18 but do not fit the frozen outline
+(run 21, `runs/21_zero_rows.patch`, which applies at `0339975`). A packet
+whose records from all eight ports still have their last beats in the
+ingress buffers at its start event leaves 17 cycles after it, because the
+eight chunks are granted one a cycle.
 
 RTL freeze: the RTL of commit `d875c27` was frozen, with bench, coverage and
 mutants passing on it, and the core outline for 52% of its netlist fixed
@@ -89,9 +95,10 @@ every ingress data bit (idle power, 21.0% to 11.0%). Commit `a04ff54`: the
 urgent sources are granted oldest close first, and an early `tlast` beat
 carries zero words (a burst from every port left one packet 18 cycles after
 its start event, against 16). Commit `e13624a`: STATUS could read 0x101 at
-the edge where the last context freed. Commits `0339975` and `33a761b`,
-above: nine streams of 32- to 48-byte records over 20 to 32 slots under 25
-B/cycle, and the review's record waiting beside free contexts. Bench,
+the edge where the last context freed. Commits `0339975`, `33a761b` and
+`82475af`, above: nine streams of 32- to 48-byte records over 20 to 32
+slots under 25 B/cycle, the review's record waiting beside free contexts,
+and a packet overtaken at egress by one closed after its start event. Bench,
 coverage and mutants pass on each (`signoff run --only
 lock,design,bench,coverage,mutants`).
 
@@ -99,24 +106,24 @@ lock,design,bench,coverage,mutants`).
 
 Bench, coverage and mutant figures are measured on the current RTL, at the
 sign-off's seed. Layout figures come from run 18, the signed-off layout of
-the RTL at `9978a0d`, except where a row names run 22.
+the RTL at `9978a0d`, except where a row names a later run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Payload in, workload | at least 25 B/cycle | 30.90 | bench `workload` |
+| Payload in, workload | at least 25 B/cycle | 30.81 | bench `workload` |
 | Payload out, workload | at least 25 B/cycle | 30.78 | bench `workload` |
-| Close-to-egress latency | at most 16 cycles | 11 (workload), 15 worst over 104 packets after bursts from every port, 13 for the directed burst | bench `latency` |
-| Close-to-egress latency, packets that may owe zero words of a record cut short by an early `tlast` | at most 16 cycles | 20 for four 32-word records cut on beat 0, 23 for five 25-word records and at worst over bursts of cut records (misses, pending) | bench `latency` |
-| Close-to-egress latency, a packet overtaken by one closed after its start event | at most 16 cycles | 35 in the directed case (misses, pending) | bench `latency` |
-| Single-size streams, 32 to 256 bytes over 1 to 32 slots, and the mixed workload over 12 to 32 slots | at least 25 B/cycle in and out | all 51 windows pass (least 25.22 in, 25.25 out, a second draw of 32-byte records over all 32 slots; `allslots32` 25.76 in, 25.78 out) | bench `single`, `demand`, `workload` |
+| Close-to-egress latency | at most 16 cycles | 11 (workload), 14 worst over the 38 packets after bursts from every port that found egress free, 13 for the directed burst, 11 for a packet closed one or two edges before another packet's close paced by egress or by threshold | bench `latency` |
+| Close-to-egress latency, packets that may owe zero words of a record cut short by an early `tlast` | at most 16 cycles | 20 for four 32-word records cut on beat 0, 23 for five 25-word records, 25 for eight 16-word records from eight ports cut on beat 1, 21 at worst over bursts of cut records (misses, pending) | bench `latency` |
+| Close-to-egress latency, packets whose records from all eight ports still have last beats in the ingress buffers at the start event | at most 16 cycles | 17 for eight 8-word records, 16 for seven (misses, pending) | bench `latency` |
+| Single-size streams, 32 to 256 bytes over 1 to 32 slots, and the mixed workload over 12 to 32 slots | at least 25 B/cycle in and out | all 57 windows pass (least 25.22 in, 25.25 out, the second of eight draws of 32-byte records over all 32 slots; `allslots32` 25.76 in, 25.78 out) | bench `single`, `demand`, `workload` |
 | Streams that the bench's windows do not draw: 40, 32 or 40, and 32 to 48-byte records over 22 slots, 32-byte records over 24 and 32 slots | at least 25 B/cycle in and out | 20,000 cycles after 5,000: 25.56 in and 25.57 out at least, least 2,000-cycle part 25.02 out; 2,000 cycles after 500 from an empty block: down to 22.85 in and 24.02 out (32-byte records over 24 slots, misses, pending) | bench `stream`, seeds 1 to 12 and default, run 23 |
-| Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 76,819 at synthesis and 87,451 final in run 18, 77,115 at synthesis for the current RTL (run 22) | sign-off `size` |
+| Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 76,819 at synthesis and 87,451 final in run 18, 77,005 at synthesis for the current RTL (run 26) | sign-off `size` |
 | Core clock | 1.0 GHz at SS | setup +6.0 ps (SS); hold +5.3 ps (SS), +4.4 ps (TT), +0.1 ps (FF); extracted, sign-off | sign-off `slack` |
 | Slew and capacitance | 320 ps, Liberty | 0 pins over, worst 305.3 ps at SS, sign-off `electrical` | sign-off |
 | Clock slew at register pins | 60 ps at TT | 53.8 ps at worst, sign-off `clocks` | sign-off |
-| Utilization at the floorplan | 52% | 52.77% (current RTL, run 22); 52.61% in run 18 | `floorplan.rpt` |
+| Utilization at the floorplan | 52% | 52.70% (current RTL, run 26); 52.61% in run 18 | `floorplan.rpt` |
 | Static IR drop per rail | 2.5% | 1.13% worst rail (VSS) at 75.0 mW, sign-off `ir` | sign-off |
-| Coverage, lines and branches | 90% | 100% (970 of 970) and 99.7% (367 of 368) | sign-off `coverage` |
+| Coverage, lines and branches | 90% | 100% (974 of 974) and 99.7% (366 of 367) | sign-off `coverage` |
 | Mutants caught, general and control | 85% and 70% | 86.7% (26 of 30) and 100% (20 of 20) | sign-off `mutants` |
 | SLVT share | at most 35% of cells | 2.2% of 87,451 | `make check-slvt` |
 | Idle standard-cell power | at most 15% of full load | 11.0% (4.274 of 38.744 mW) (typical, extracted) | `make check-idle-power` |
