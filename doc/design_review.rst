@@ -510,11 +510,11 @@ runs in ``runs/``.
        by egress: the fullest open packet with no record in progress is
        closed when more ports want a context than are free or returning and
        egress has fewer than five beats left (interface, Closes paced by
-       egress; runs 20 and 22).
+       egress; runs 19 and 20).
      - ``single``, ``demand`` and ``workload`` runs (every window held to
        25 B/cycle in and out)
-     - passes: all 51 windows hold 25 at the sign-off's seed, the least
-       25.22 in on a second draw of the all-slot 32-byte stream. Streams
+     - passes: all 57 windows hold 25 at the sign-off's seed, the least
+       25.22 in on the second of eight draws of the all-slot 32-byte stream. Streams
        that the bench's windows do not draw hold 25 over 20,000 cycles but
        miss it in the first 2,000 cycles after 500 from an empty block
        (32-byte records over 24 slots, 22.85 in, run 23) and are listed as
@@ -526,16 +526,17 @@ runs in ``runs/``.
        owes, written up to eight words a cycle, and its first beat leaves
        20 cycles after the start event, against 16.
      - serious
-     - None in the design. Zero chunks of up to three rows bring the
-       directed case to 16 cycles and bursts to 19, but need 53.07%
-       utilization against 52 +- 1% and still miss 16 (run 21). Writing no
+     - None in the design. Zero chunks of up to three rows bring four cut
+       records to 16 cycles, five to 18 and bursts to 19, but need 53.07%
+       utilization against 52 +- 1% (run 21). Writing no
        zero words at all needs a mark for every payload row egress reads.
        The interface states the exception and the miss is listed as
        pending.
      - ``latency`` run (directed packets of 2 to 8 cut records, and 60
        bursts of mostly cut records after quiet spells)
-     - misses: 20 cycles for the directed case and 23 at worst over 720
-       bursts at seeds 1 to 12, held to 23. Packets of well-framed records,
+     - misses: 20 cycles for four cut records, 23 for five, 25 for eight
+       16-word records from eight ports, and 23 at worst over the bursts at
+       seeds 1 to 8, held to 25. Packets of well-framed records,
        and of cut records written 16 edges before the start event, pass at
        16
    * - B21
@@ -588,7 +589,7 @@ runs in ``runs/``.
        the start event, threshold closes around it)
      - passes: 11 cycles for the paced closes and for threshold closes two
        or more edges after the start event; the case gives 35 and 36 on
-       the RTL before ``82475af``
+       the RTL before ``82475af``, and 43 for the threshold closes
    * - B25
      - The interface's edges of the paced close left out a record behind a
        record cut short by an early ``tlast`` (checked only after its last
@@ -644,8 +645,8 @@ runs in ``runs/``.
        context a new packet takes can depend on the edge at which egress
        frees a context, which gaps in ``out_tready`` leave open.
      - minor
-     - The interface says that the order of such packets is free where
-       their contexts are open.
+     - The interface says that the order of such packets is free where the
+       edge at which a context frees leaves open which context each took.
      - ``packing`` run (order check keyed by context where the bench knows
        it)
      - passes

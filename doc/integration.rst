@@ -13,7 +13,7 @@ current RTL differs from it in the close on demand (commits ``0339975`` and
 ``33a761b``) and in the egress order (commit ``82475af``), which change the
 behaviour at the ports but no port, clock, mode or constraint, and its
 layout (run 26) has not reached the sign-off.
-Its sign-off (``signoff run --record``) says ``SIGNOFF PASS nesol_mce``
+Run 18's sign-off (``signoff run --record``) says ``SIGNOFF PASS nesol_mce``
 (28 checks, among them timing, clocks, electrical, IR drop, DRC and LVS).
 The release bars (``signoff run --release``) were not run on this build.
 Each table or section states its run once.

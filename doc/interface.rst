@@ -471,12 +471,15 @@ listed in ``signoff/pending``:
 * The packet holds records of all eight ports whose last beats are still in
   their ingress buffers at the start event. One chunk is granted a cycle,
   so the last of them enters the A register seven edges after the first,
-  and the first beat can come 17 cycles after the start event.
+  and the first beat can come 17 cycles after the start event. Such a
+  packet sends its first beat at most 17 cycles after its start event.
 * The packet holds a record cut short by an early ``tlast``. The zero words
   of such a record are written after its last beat, up to eight words a
   cycle, and the packet waits for them. Four 32-word records cut on their
   first beat in one packet take 20 cycles, five 25-word records 23, and
   eight 16-word records from eight ports, each cut on its second beat, 25.
+  Such a packet sends its first beat at most 25 cycles after its start
+  event.
 
 A packet closed after the start event has a later start event and leaves
 after the packet. While a packet is closed but not complete, the rest of its

@@ -285,8 +285,10 @@ packet is complete at ``W``, egress takes it and issues its first read at
 ``W+3``, the data register takes the row at ``W+4``, the output register at
 ``W+5``, and the first beat is transferred at ``W+6``. Ahead of that, the
 closing chunk passes the A, F and P stages and its holding register in about
-four edges. With egress idle the start event is followed by the first beat
-after 10 to 11 edges, against the limit of 16. A stall for a bank conflict
+four edges. With egress free, a packet closed by its last chunk sends its
+first beat 10 to 11 edges after its start event, and one whose words were
+all written before it 8 edges after it. Bursts from every port reach 14 to
+15 (bench ``latency`` run), against the limit of 16. A stall for a bank conflict
 adds one edge, and a truncated record adds one edge for each zero chunk, that
 is for each eight zero words beyond the four that a lone tail beat carries.
 Because urgent sources go in the order of their closes, the chunks still owed
@@ -337,17 +339,17 @@ keeps each packet open until egress needs it. In the bench's ``demand`` run
 seeded by the window's name) the block takes 25.76 bytes a cycle in and
 sends 25.78 out with 4.47 records a packet, where egress could carry 26.0,
 and a second draw of the stream (window ``allslots32_redraw``) 25.22 in and
-25.25 out. The figures also move with the simulator's seed, and these are
-at the seed that sign-off uses. With ``+seed=1`` to ``6`` the window took
-25.23 to 26.30 bytes a cycle in and 25.54 to 26.35 out on the RTL of
-commit ``0339975``, and the second draw 25.12 in at the least on run 21's RTL,
-whose close rule is the same. The margin
-is therefore thin. Streams that the bench's windows do not draw hold 25 over
+25.25 out. Six further draws (windows ``allslots32_draw3`` to ``draw8``)
+take 25.46 to 26.05 in and 25.54 to 25.98 out. The figures also move with the simulator's seed, and these are
+at the seed that sign-off uses. Other simulator seeds have not been
+measured on the bench's windows with the current RTL; on the RTL of commit
+``0339975`` the second draw took 25.12 in at the least over ``+seed=1`` to
+``6``. The margin is therefore thin. Streams that the bench's windows do not draw hold 25 over
 20,000 cycles, but from an empty block the first 2,000 cycles after 500 of
 32-byte records over 24 slots take as little as 22.85 bytes a cycle in
 (run 23, listed in ``signoff/pending``). There every slot soon has an open
-packet and no port wants a context, so only thresholds and timeouts close
-packets. The packets fill together while egress idles, and reach the
+packet and no port wants a context in most cycles, so few packets are
+closed on demand and most wait for their threshold or timeout. The packets fill together while egress idles, and reach the
 threshold together (run 25). The slot check keeps records that
 could only fail out of the fit stage, and the records that still fail are
 mostly those whose slot lost its packet after the check.

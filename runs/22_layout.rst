@@ -130,7 +130,7 @@ What is not done
 
 Detailed routing ended with 0 violations after 90 minutes of routing
 (``Router violations: 0``, ``Routed: yes``). The run was not continued:
-commit ``82475af`` changed the egress order, and run 24 lays that RTL out
+commit ``82475af`` changed the egress order, and run 26 lays that RTL out
 from synthesis. The ECO stage, the final stage, the views, the sign-off and every own check on the
 final database have not run, so no figure here comes from extracted
 parasitics. Gate-level simulation, idle power and the scan flush of the new

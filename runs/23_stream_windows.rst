@@ -90,7 +90,7 @@ the 24-slot stream at seed 4 gives the same 22.85 as its first part and
 27.3 to 30.0 for every later part, so the shortfall is a start-up
 transient. After the workload mix without a drain, output of the 24-slot
 stream stays under 25 at 8 of the 13 seeds while input holds 25.7 or
-more. Neither cause has been traced.
+more. Run 25 traces both to packets that fill together while egress idles.
 
 What follows
 ------------

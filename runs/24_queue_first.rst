@@ -74,4 +74,4 @@ Outcome
 Neither trial is adopted. The interface states the wait, and the bench's
 latency run holds the directed case to its figure and checks that the
 packet is not counted as finding egress free. The layout of ``82475af``
-(run 25) went on unchanged.
+(run 26) went on unchanged.

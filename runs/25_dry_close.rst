@@ -9,9 +9,9 @@ bench, on the RTL of ``82475af``.
 Cause
 -----
 
-With 22 to 24 live slots every slot soon has an open packet, so no port
-wants a context, and the close rules then allow only closes by threshold
-or timeout. The packets opened together fill together, egress idles, and
+With 22 to 24 live slots every slot soon has an open packet, so in most
+cycles no port wants a context, and the close rules then allow only closes
+by threshold or timeout. The packets opened together fill together, egress idles, and
 they reach the threshold within a few hundred cycles of one another. The
 ports then stall behind that burst of closes while egress drains it, and
 the wave repeats, fading over about 10,000 cycles.
@@ -82,9 +82,9 @@ Verilator build at the default seed and ``+seed=1`` to ``12``:
      - 30.91, 30.77
      - 30.63, 30.68
 
-Every stream window of run 23 holds 25 with the trial except the input of
-the all-slot stream after the workload mix (window L, 24.96 at
-``+seed=6``), which the trial does not change. The bench's ``demand``,
+Every stream window of run 23 holds 25 with the trial. The all-slot stream
+after the workload mix (window L, not taken in run 23) takes 24.96 in at
+``+seed=6`` both with and without the trial. The bench's ``demand``,
 ``latency`` and ``packing`` runs fail with it, because their examples of
 paced closes build 24 open packets of 98 to 127 words with egress idle,
 a state the new close no longer leaves standing.

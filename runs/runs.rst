@@ -277,9 +277,9 @@ means the stage was not reached or the figure was not measured.
      - :doc:`24_queue_first`
    * - 25
      - bench and synthesis of a close for an egress that runs dry: every
-       stream of run 23 at 25 or more except the all-slot stream after the
-       workload mix (24.96 in), bench examples of the paced close fail,
-       53.05% utilization; not adopted
+       stream window of run 23 at 25 or more, the all-slot stream after the
+       workload mix 24.96 in with and without it, bench examples of the
+       paced close fail, 53.05% utilization; not adopted
      - -
      - -
      - -

@@ -69,11 +69,15 @@ routing.
 of 32- to 256-byte records over 1 to 32 slots holds 25 B/cycle in and out,
 and so do the streams outside the bench's draws that run 23 measured, over
 20,000 cycles and in every 2,000-cycle part of them. From an empty block,
-though, the first 2,000 cycles after 500 of 32-byte records over 24 slots
-reach only 22.85 B/cycle in at one seed. The packets opened together fill
-together while egress idles and then close together (run 25). A close for
-an egress that runs dry mends it but does not fit the frozen outline (run
-25, `runs/25_dry_close.patch`, which applies at `a703229`).
+though, the first 2,000 cycles after 500 reach only 22.85 B/cycle in for
+32-byte records over 24 slots (24.91 for 32 or 40-byte records over 22
+slots), and after the workload mix without a drain the 24-slot stream
+sends 22.06 out and the all-slot stream takes 24.96 in. The packets opened
+together fill together while egress idles and then close together (run
+25). A close for an egress that runs dry mends all but the last of these
+windows, but it adds a close to the interface, fails the bench's examples
+of the paced close and does not fit the frozen outline (run 25,
+`runs/25_dry_close.patch`, which applies at `a703229`).
 A packet that holds a record cut short by an early `tlast` waits for that
 record's zero words and can leave egress up to 25 cycles after its start
 event, against 16. Zero chunks of up to three rows bring the directed cases
@@ -87,7 +91,7 @@ RTL freeze: the RTL of commit `d875c27` was frozen, with bench, coverage and
 mutants passing on it, and the core outline for 52% of its netlist fixed
 at 232.848 x 157.680 um (die 237.168 x 162.000 um). Since then an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Five changes went in after the freeze. Commit `0ef37b9`: closes
+its commit. Six changes went in after the freeze. Commit `0ef37b9`: closes
 on demand are held back while enough closed packets drain (the bench's
 all-slot 32-byte stream, 18.0 to 22.1 B/cycle, and the workload, 27.2 to
 29.8 B/cycle in), and a kit AND gate opened by the unit's running flag on
@@ -112,11 +116,11 @@ the RTL at `9978a0d`, except where a row names a later run.
 | --- | --- | --- | --- |
 | Payload in, workload | at least 25 B/cycle | 30.81 | bench `workload` |
 | Payload out, workload | at least 25 B/cycle | 30.78 | bench `workload` |
-| Close-to-egress latency | at most 16 cycles | 11 (workload), 14 worst over the 38 packets after bursts from every port that found egress free, 13 for the directed burst, 11 for a packet closed one or two edges before another packet's close paced by egress or by threshold | bench `latency` |
-| Close-to-egress latency, packets that may owe zero words of a record cut short by an early `tlast` | at most 16 cycles | 20 for four 32-word records cut on beat 0, 23 for five 25-word records, 25 for eight 16-word records from eight ports cut on beat 1, 21 at worst over bursts of cut records (misses, pending) | bench `latency` |
+| Close-to-egress latency | at most 16 cycles | 11 (workload), 14 worst over the 38 packets after bursts from every port that found egress free, 13 for the directed burst, 11 for a packet whose start event falls one or two edges before another packet's close paced by egress, or two to four edges before its close by threshold | bench `latency` |
+| Close-to-egress latency, packets that may owe zero words of a record cut short by an early `tlast` | at most 16 cycles | 20 for four 32-word records cut on beat 0, 23 for five 25-word records, 25 for eight 16-word records from eight ports cut on beat 1, 21 at worst over bursts of cut records at the sign-off's seed and 23 over seeds 1 to 8 (misses, pending) | bench `latency` |
 | Close-to-egress latency, packets whose records from all eight ports still have last beats in the ingress buffers at the start event | at most 16 cycles | 17 for eight 8-word records, 16 for seven (misses, pending) | bench `latency` |
 | Single-size streams, 32 to 256 bytes over 1 to 32 slots, and the mixed workload over 12 to 32 slots | at least 25 B/cycle in and out | all 57 windows pass (least 25.22 in, 25.25 out, the second of eight draws of 32-byte records over all 32 slots; `allslots32` 25.76 in, 25.78 out) | bench `single`, `demand`, `workload` |
-| Streams that the bench's windows do not draw: 40, 32 or 40, and 32 to 48-byte records over 22 slots, 32-byte records over 24 and 32 slots | at least 25 B/cycle in and out | 20,000 cycles after 5,000: 25.56 in and 25.57 out at least, least 2,000-cycle part 25.02 out; 2,000 cycles after 500 from an empty block: down to 22.85 in and 24.02 out (32-byte records over 24 slots, misses, pending) | bench `stream`, seeds 1 to 12 and default, run 23 |
+| Draws and windows of 22- to 32-slot streams that the bench does not take: 40, 32 or 40, and 32 to 48-byte records over 22 slots, 32-byte records over 24 and 32 slots | at least 25 B/cycle in and out | 20,000 cycles after 5,000: 25.56 in and 25.57 out at least, least 2,000-cycle part 25.02 out; 2,000 cycles after 500 from an empty block: down to 22.85 in and 24.02 out; after the workload mix without a drain: 22.06 out (32-byte records over 24 slots) and 24.96 in (all 32 slots) (misses, pending) | bench `stream`, seeds 1 to 12 and default, runs 23 and 25 |
 | Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 76,819 at synthesis and 87,451 final in run 18, 77,005 at synthesis for the current RTL (run 26) | sign-off `size` |
 | Core clock | 1.0 GHz at SS | setup +6.0 ps (SS); hold +5.3 ps (SS), +4.4 ps (TT), +0.1 ps (FF); extracted, sign-off | sign-off `slack` |
 | Slew and capacitance | 320 ps, Liberty | 0 pins over, worst 305.3 ps at SS, sign-off `electrical` | sign-off |
