@@ -89,12 +89,17 @@ Stage wall times
    * - global route
      - 04:38
      - 43
+   * - detailed route (14 threads, from 04:41)
+     - 06:06
+     - 85
 
 What is not done
 ----------------
 
-Detailed routing started at 04:41 with 14 threads. The ECO stage, the final
-stage, the views, the sign-off and every own check on the final database
-have not run, so no figure here comes from extracted parasitics. Gate-level
+Detailed routing ended with 0 violations after 81 minutes of routing
+(``Router violations: 0``, ``Routed: yes``), falling from 42,617 after the
+first pass to 0 after the tenth. The ECO stage, the final stage, the
+views, the sign-off and every own check on the final database have not
+run, so no figure here comes from extracted parasitics. Gate-level
 simulation, idle power and the scan flush of the new RTL are unchecked, and
 the layout picture is still that of run 18.

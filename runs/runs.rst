@@ -288,14 +288,14 @@ means the stage was not reached or the figure was not measured.
      - 10,128.2 (synthesis)
      - :doc:`25_dry_close`
    * - 26
-     - global route of ``82475af``, the egress order by start event, no
-       overflow; 52.70% utilization, detailed placement -1.2 ps, repair
-       with the tree -0.3 ps, global route -5.7 ps; detailed routing
-       started, ECO, final stage and sign-off not run yet
+     - detailed routing of ``82475af``, the egress order by start event,
+       0 router violations; 52.70% utilization, detailed placement -1.2 ps,
+       repair with the tree -0.3 ps, global route -5.7 ps with no overflow;
+       ECO, final stage and sign-off not run yet
      - -5.7 (global-route parasitics)
      - -0.05
      - -1.4 (FF, global-route parasitics)
      - 0 congested gcells
-     - -
+     - 0 router violations
      - 10,002 (synthesis)
      - :doc:`26_layout`

@@ -59,9 +59,9 @@ event (now 11). Bench, coverage and mutants pass on the current RTL
 (figures in the table below). Its layout, run 26 (`runs/26_layout.rst`),
 is in progress on the development machine: the floorplan reads 52.70%,
 global routing left no congestion and setup at -5.7 ps at SS with
-global-route parasitics (run 18: -6.2 ps), and detailed routing has
-started. The ECO stage, the final stage, the views and the sign-off
-remain. Run 22, the layout of `33a761b`, was stopped after detailed
+global-route parasitics (run 18: -6.2 ps), and detailed routing ended
+with 0 violations. The ECO stage, the final stage, the views and the
+sign-off remain, about 5.5 h on that machine. Run 22, the layout of `33a761b`, was stopped after detailed
 routing.
 
 **Open targets.** These misses of the specification are listed in
