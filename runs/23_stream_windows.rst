@@ -92,6 +92,37 @@ transient. After the workload mix without a drain, output of the 24-slot
 stream stays under 25 at 8 of the 13 seeds while input holds 25.7 or
 more. Run 25 traces both to packets that fill together while egress idles.
 
+The bench's own windows at other seeds
+--------------------------------------
+
+The bench's runs with windows (``workload``, ``demand`` and ``single`` at 40,
+48 and 72 bytes) were also run at seeds 1 to 12 on the RTL of ``82475af``
+with the bench of ``1cc1ebc`` (local Verilator build). All 60 runs end with
+``BENCH PASS``, and none of their 1,422 window figures falls below 25. The
+least are in the ``demand`` run's all-slot draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Least window (B/cycle)
+     - Window and seed
+   * - ``demand``
+     - 25.02 in
+     - ``allslots32_draw3``, seed 9
+   * - ``workload``
+     - 29.94 in
+     - payload, seed 6
+   * - ``single``, 40 bytes
+     - 26.23 out
+     - ``size40_slots32``, seed 5
+   * - ``single``, 48 bytes
+     - 27.94 in
+     - ``size48_slots32``, seed 5
+   * - ``single``, 72 bytes
+     - 29.36 in
+     - ``size128_slots24``, seed 10
+
 What follows
 ------------
 
