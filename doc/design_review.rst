@@ -482,8 +482,9 @@ runs in ``runs/``.
        free as before. The integration notes say that the models describe
        the func mode.
      - Sign-off ``slack`` in the shift mode
-     - passes (run 18): worst ``scan_en`` path, into an ingress register's
-       ``SE`` pin, 3.1 ns of slack at SS
+     - passes (runs 18 and 26): worst ``scan_en`` path, into an ingress
+       register's ``SE`` pin, 3.1 ns of slack at SS in run 18 and 3.15 ns
+       in run 26
    * - B18
      - The floorplan check judged the padding rule and the SRAM keep-outs
        only on a legal placement, but CI ran it on the global placement,
@@ -497,7 +498,8 @@ runs in ``runs/``.
      - passes on run 18's databases from detailed placement to detailed
        route (0 faults among 25,454 padded cells, no cell in a keep-out);
        fails on a planted padding fault and a planted keep-out cell;
-       passes on run 18's final database within ``make signoff``
+       passes on run 18's final database within ``make signoff`` and on
+       run 26's (0 faults among 25,196 padded cells)
    * - B19
      - 32- to 48-byte records over 20 to 32 slots: 32-byte records over 24
        slots reach 18.24 B/cycle in, 40-byte over 24 slots 21.38, 48-byte

@@ -288,14 +288,26 @@ means the stage was not reached or the figure was not measured.
      - 10,128.2 (synthesis)
      - :doc:`25_dry_close`
    * - 26
-     - detailed routing of ``82475af``, the egress order by start event,
-       0 router violations; 52.70% utilization, detailed placement -1.2 ps,
-       repair with the tree -0.3 ps, global route -5.7 ps with no overflow;
-       ECO, final stage and sign-off not run yet
-     - -5.7 (global-route parasitics)
-     - -0.05
-     - -1.4 (FF, global-route parasitics)
-     - 0 congested gcells
-     - 0 router violations
-     - 10,002 (synthesis)
+     - layout of ``82475af``, the egress order by start event, from
+       synthesis; sign-off at ``1cc1ebc`` (same RTL, flow and
+       constraints): SIGNOFF PASS (28 checks), every own check passes
+     - +5.5 (extracted, sign-off)
+     - 0
+     - +2.9 (FF, sign-off)
+     - none
+     - 0 router violations after the final stage; sign-off ``drc`` and
+       ``routing`` pass
+     - 12,266 (sign-off cell area)
      - :doc:`26_layout`
+   * - 27
+     - bench, synthesis and floorplan of egress reading behind the writer:
+       the first beat 7 cycles after the start event in every latency
+       class, idle cycles inside packets, 52.57% utilization, issue path
+       -48 ps in the synthesis estimate; not adopted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9,957 (synthesis)
+     - :doc:`27_zero_behind`

@@ -11,7 +11,7 @@ timeout and counters. It is one flat ASAP7 block with twelve
 
 ![nesol_mce routed: SRAM block in the north-east, clock trunk in amber, ingress pins west and south, egress east](doc/images/nesol_mce.png)
 
-The picture is the routed final GDS of run 18, drawn by
+The picture is the routed final GDS of run 26, drawn by
 `make picture` (`scripts/layout_picture.py`, KLayout). Logic cells are dark
 blue, flip-flops light blue, clock-tree cells orange, the twelve SRAMs
 green with their pin edge light, M6 and M7 signal wires violet and pink,
@@ -23,46 +23,41 @@ this scale; the white frame marks the window of [a larger
 picture](doc/images/nesol_mce_corner.png) of the south end of the second
 bank channel, where they are drawn dotted under the wires.
 
-**The current RTL is not signed off yet.** The last signed-off layout is
-run 18 (`runs/18_layout.rst`) of the RTL at commit `9978a0d`, before the
-close paced by egress; its stages to the ECO ran at `28ce558` and its final
-stage, views and sign-off at `9978a0d`, whose stage inputs are the same:
+**The current RTL is signed off.** Run 26 (`runs/26_layout.rst`) laid
+out the RTL of commit `82475af` from synthesis, and the
+sign-off and every own check ran on its final database at commit
+`1cc1ebc`, whose RTL, flow, constraints and sign-off configuration are
+those of this commit (later commits change documents, run records and the
+pending list only):
 
     SIGNOFF PASS nesol_mce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Setup is +6.0 ps at SS there. Hold is +5.3 ps at SS, +4.4 ps at TT and
-+0.1 ps at FF, the last on the ingress data inputs against the constraints'
-minimum input delay. In the shift mode `scan_en` is timed, with 3.1 ns of
-slack at SS. The clock-pin slew at TT is 53.8 ps at worst against 60 ps, no
-pin is over the slew limit, IR drop is 1.13% on the worst rail, and DRC,
-LVS and routing pass. Every own script passes on run 18's final database:
-the padding and SRAM keep-out rules, core clock skew 67.5 ps at SS, trunk
-wire on M6 and M7 95.2%, idle power 11.0%, reserved tracks empty, SLVT
-2.2%, the scan flush, the four-state reset and the read-back of every
-hand-off view. Every own check has been seen to fail on a planted defect
-(run 13 and, for the padding and keep-outs, `make check-faults` with
+Setup is +5.5 ps at SS. Hold is +8.0 ps at SS, +6.6 ps at TT and +2.9 ps
+at FF. In the shift mode `scan_en` is timed, with 3.15 ns of slack at SS.
+The clock-pin slew at TT is 50.8 ps at worst against 60 ps, no pin is over
+the slew limit, IR drop is 1.15% on the worst rail, and DRC, LVS and
+routing pass. Every own script passes on run 26's final database: the
+padding and SRAM keep-out rules, core clock skew 52.0 ps at SS, trunk wire
+on M6 and M7 95.4%, idle power 10.9%, reserved tracks empty, SLVT 1.4%,
+the scan flush, the four-state reset and the read-back of every hand-off
+view. Every own check has been seen to fail on a planted defect (run 13
+and, for the padding and keep-outs, `make check-faults` with
 `FAULT_FLOORPLAN_DEFECT`). `signoff run --release` was not run on that
-build. Its hand-off views carry commit `9978a0d` in their manifest, and a
-hand-off that must be signed off takes that commit.
+build. Its hand-off views carry run 26 and commit `1cc1ebc` in their
+manifest.
 
-Three RTL changes came after it. Commit `0339975` brings in the close
-paced by egress: a close on demand at a decision only for a slot that
-already holds four open packets, and every other close on demand paced by
-egress (runs 19 and 20). Commit `33a761b` lets a record that finds no place
-be decided again at once while a context is free, because a record to a
-full slot whose packets held paused records waited for a free event beside
-20 free contexts. Commit `82475af` makes egress take packets in the order
-of their start events, each once it is complete: in completion order, a
-packet closed paced by egress just after another packet's start event left
+The signed-off RTL holds three changes since run 18, the layout of
+`9978a0d`. Commit `0339975` brings in the close paced by egress: a close
+on demand at a decision only for a slot that already holds four open
+packets, and every other close on demand paced by egress (runs 19 and 20).
+Commit `33a761b` lets a record that finds no place be decided again at
+once while a context is free, because a record to a full slot whose
+packets held paused records waited for a free event beside 20 free
+contexts. Commit `82475af` makes egress take packets in the order of their
+start events, each once it is complete: in completion order, a packet
+closed paced by egress just after another packet's start event left
 first, and the other packet's first beat came 35 cycles after its start
-event (now 11). Bench, coverage and mutants pass on the current RTL
-(figures in the table below). Its layout, run 26 (`runs/26_layout.rst`),
-is in progress on the development machine: the floorplan reads 52.70%,
-global routing left no congestion and setup at -5.7 ps at SS with
-global-route parasitics (run 18: -6.2 ps), and detailed routing ended
-with 0 violations. The ECO stage, the final stage, the views and the
-sign-off remain, about 5.5 h on that machine. Run 22, the layout of `33a761b`, was stopped after detailed
-routing.
+event (now 11).
 
 **Open targets.** These misses of the specification are listed in
 `signoff/pending`, each with its figure (table below). Every bench window
@@ -85,7 +80,14 @@ of four and five cut records to 16 and 18 but do not fit the frozen outline
 (run 21, `runs/21_zero_rows.patch`, which applies at `0339975`). A packet
 whose records from all eight ports still have their last beats in the
 ingress buffers at its start event leaves 17 cycles after it, because the
-eight chunks are granted one a cycle.
+eight chunks are granted one a cycle. Letting egress read a packet behind
+the writer, with an interlock on rows that still owe words, brings every
+packet of both kinds to 7 cycles at 52.57% utilization (run 27,
+`runs/27_zero_behind.patch`, which applies at `1cc1ebc`). It is not
+adopted: packets gain idle cycles inside (up to 33 in a row), which
+the interface does not provide for, and the issue path in egress misses by
+48 ps in the synthesis estimate, so it needs an interface change and a
+layout of its own.
 
 RTL freeze: the RTL of commit `d875c27` was frozen, with bench, coverage and
 mutants passing on it, and the core outline for 52% of its netlist fixed
@@ -109,8 +111,8 @@ lock,design,bench,coverage,mutants`).
 ## Targets
 
 Bench, coverage and mutant figures are measured on the current RTL, at the
-sign-off's seed. Layout figures come from run 18, the signed-off layout of
-the RTL at `9978a0d`, except where a row names a later run.
+sign-off's seed. Layout figures come from run 26, the signed-off layout of
+the current RTL.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -121,21 +123,21 @@ the RTL at `9978a0d`, except where a row names a later run.
 | Close-to-egress latency, packets whose records from all eight ports still have last beats in the ingress buffers at the start event | at most 16 cycles | 17 for eight 8-word records, 16 for seven (misses, pending) | bench `latency` |
 | Single-size streams, 32 to 256 bytes over 1 to 32 slots, and the mixed workload over 12 to 32 slots | at least 25 B/cycle in and out | all 57 windows pass (least 25.22 in, 25.25 out, the second of eight draws of 32-byte records over all 32 slots; `allslots32` 25.76 in, 25.78 out) | bench `single`, `demand`, `workload` |
 | Draws and windows of 22- to 32-slot streams that the bench does not take: 40, 32 or 40, and 32 to 48-byte records over 22 slots, 32-byte records over 24 and 32 slots | at least 25 B/cycle in and out | 20,000 cycles after 5,000: 25.56 in and 25.57 out at least, least 2,000-cycle part 25.02 out; 2,000 cycles after 500 from an empty block: down to 22.85 in and 24.02 out; after the workload mix without a drain: 22.06 out (32-byte records over 24 slots) and 24.96 in (all 32 slots) (misses, pending) | bench `stream`, seeds 1 to 12 and default, runs 23 and 25 |
-| Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 76,819 at synthesis and 87,451 final in run 18, 77,005 at synthesis for the current RTL (run 26) | sign-off `size` |
-| Core clock | 1.0 GHz at SS | setup +6.0 ps (SS); hold +5.3 ps (SS), +4.4 ps (TT), +0.1 ps (FF); extracted, sign-off | sign-off `slack` |
-| Slew and capacitance | 320 ps, Liberty | 0 pins over, worst 305.3 ps at SS, sign-off `electrical` | sign-off |
-| Clock slew at register pins | 60 ps at TT | 53.8 ps at worst, sign-off `clocks` | sign-off |
-| Utilization at the floorplan | 52% | 52.70% (current RTL, run 26); 52.61% in run 18 | `floorplan.rpt` |
-| Static IR drop per rail | 2.5% | 1.13% worst rail (VSS) at 75.0 mW, sign-off `ir` | sign-off |
+| Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 77,005 at synthesis (flow) and 88,271 final in run 26 | sign-off `size` |
+| Core clock | 1.0 GHz at SS | setup +5.5 ps (SS); hold +8.0 ps (SS), +6.6 ps (TT), +2.9 ps (FF); extracted, sign-off | sign-off `slack` |
+| Slew and capacitance | 320 ps, Liberty | 0 pins over, worst 318.3 ps at SS, sign-off `electrical` | sign-off |
+| Clock slew at register pins | 60 ps at TT | 50.8 ps at worst, sign-off `clocks` | sign-off |
+| Utilization at the floorplan | 52% | 52.70% (run 26) | `floorplan.rpt` |
+| Static IR drop per rail | 2.5% | 1.15% worst rail (VSS) at 75.2 mW, sign-off `ir` | sign-off |
 | Coverage, lines and branches | 90% | 100% (974 of 974) and 99.7% (366 of 367) | sign-off `coverage` |
 | Mutants caught, general and control | 85% and 70% | 86.7% (26 of 30) and 100% (20 of 20) | sign-off `mutants` |
-| SLVT share | at most 35% of cells | 2.2% of 87,451 | `make check-slvt` |
-| Idle standard-cell power | at most 15% of full load | 11.0% (4.274 of 38.744 mW) (typical, extracted) | `make check-idle-power` |
-| Clock trunk wire on M6 and M7 | at least 95% | 95.2% of 6,164.8 um on 150 trunk nets | `make check-trunk` |
-| Core clock skew | at most 80 ps | 67.5 ps (SS), 44.1 ps (FF), extracted | `make check-skew` |
-| Reserved M6 and M7 tracks | empty | empty, 112,668 shapes checked | `make check-reserved` |
-| Padding of flops, clock gates and cells with five or more signal pins; SRAM keep-outs | one site each side; no cell | 0 faults among 25,454 padded cells, no cell within 1.08 um of an SRAM, on the final database | `make check-floorplan-final` within `make signoff` |
-| Scan shift | 16 chains flush | passes, 16 chains, 12,546 flops, 3,340 shift cycles | `make check-scan` |
+| SLVT share | at most 35% of cells | 1.4% of 88,271 | `make check-slvt` |
+| Idle standard-cell power | at most 15% of full load | 10.9% (4.239 of 38.889 mW) (typical, extracted) | `make check-idle-power` |
+| Clock trunk wire on M6 and M7 | at least 95% | 95.4% of 6,464.7 um on 157 trunk nets | `make check-trunk` |
+| Core clock skew | at most 80 ps | 52.0 ps (SS), 47.7 ps (FF), extracted | `make check-skew` |
+| Reserved M6 and M7 tracks | empty | empty, 114,454 shapes checked | `make check-reserved` |
+| Padding of flops, clock gates and cells with five or more signal pins; SRAM keep-outs | one site each side; no cell | 0 faults among 25,196 padded cells, no cell within 1.08 um of an SRAM, on the final database | `make check-floorplan-final` within `make signoff` |
+| Scan shift | 16 chains flush | passes, 16 chains, 12,619 flops, 3,356 shift cycles | `make check-scan` |
 | Control outputs after reset | never unknown | passes (Icarus, four-state) | `make check-reset` |
 | Hand-off views read back | every view | passes: flat timing in both modes at three corners, abstract and models in a top, GDS | `make handoff` |
 
@@ -181,7 +183,10 @@ signoff/nesol_mce.toml --release`, run once on that build, ends:
 the build and CI: `15_close_policy_feed.patch` applies at `0d47058`,
 `19_close_policy_windows.patch` at `8f7ac8a`, `20_close_paced.patch` and
 `20_close_paced_second.patch` at `9978a0d` (the second is what commit
-`0339975` brought in), and `21_zero_rows.patch` at `0339975`.
+`0339975` brought in), `21_zero_rows.patch` at `0339975`,
+`24_queue_first.patch` at `82475af`, `25_dry_close.patch` at `a703229`, and
+`27_zero_behind.patch` at `1cc1ebc`, with `27_zero_behind_variant.patch` on
+top of it.
 
 ## Tools
 
@@ -218,10 +223,11 @@ and `CI_THREADS` set, it took 44 minutes at 8 threads (`CI_THREADS=8`)
 at commit `058264a`, and passed. In the release run (run 17), `make signoff`
 took 2 h 48 min from an empty build folder to the hand-off views and
 56 min for the sign-off beside the own checks, 3 h 44 min in all, at 10
-threads (`THREADS=10 SIGNOFF_JOBS=10`). On the machine of run 18 every
-stage took about twice as long: 6 h 36 min of stage time to the views and
-about 2 h 10 min for the sign-off beside the own checks, so a clean `make
-signoff` there needs about 8 h 45 min. Run 18 was stopped after the ECO stage and
-went on later from its content stamps. `build/` is a
+threads (`THREADS=10 SIGNOFF_JOBS=10`). On the development machine of
+runs 18 and 26 every stage takes about twice as long: run 26 took 6 h
+44 min of stage time to the views (8 threads to global route, 14 after)
+and 2 h 19 min for the sign-off at `-j 10` beside the own checks, so a
+clean `make signoff` there needs about 9 h. Runs 18 and 26 went on from
+their content stamps across several invocations of make. `build/` is a
 link to a folder under `/var/cache` on the development machine and an empty
 folder in CI.
