@@ -7,14 +7,15 @@ notes are for the engineer who places it in the NIC. They give what the chip
 must provide around the block and what it can rely on. The behaviour at the
 ports is defined in :doc:`interface`, and the design itself in :doc:`plan`.
 
-The figures on this page come from run 18 (``runs/18_layout.rst``), which
-laid out the RTL of commit ``9978a0d`` to GDS and hand-off views. The
-current RTL differs from it in the close on demand (commits ``0339975`` and
-``33a761b``) and in the egress order (commit ``82475af``), which change the
-behaviour at the ports but no port, clock, mode or constraint, and its
-layout (run 26) has not reached the sign-off.
-Run 18's sign-off (``signoff run --record``) says ``SIGNOFF PASS nesol_mce``
-(28 checks, among them timing, clocks, electrical, IR drop, DRC and LVS).
+The figures on this page come from run 26 (``runs/26_layout.rst``), which
+laid out the current RTL to GDS and hand-off views. Its stages ran at
+commit ``82475af`` up to detailed routing and at ``1cc1ebc``, with the same
+RTL, flow and constraints, from the ECO stage on. Its
+sign-off (``signoff run --record``) passed 28 checks, among them timing,
+clocks, electrical, IR drop, DRC and LVS, and ends with this line::
+
+    SIGNOFF PASS nesol_mce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The release bars (``signoff run --release``) were not run on this build.
 Each table or section states its run once.
 
@@ -26,7 +27,7 @@ Hand-off views
 then reads them back with the tools that will consume them (see
 `Read-back of the views`_).
 
-.. list-table:: Hand-off files (run 18)
+.. list-table:: Hand-off files (run 26)
    :header-rows: 1
    :widths: 36 64
 
@@ -53,7 +54,7 @@ then reads them back with the tools that will consume them (see
      - The rule script ``flow/rules.tcl``, which defines the reserved tracks
    * - ``MANIFEST``
      - Every file above with its size and SHA-256, the commit and the run
-       (run 18: commit ``9978a0d``, clean checkout)
+       (run 26: commit ``1cc1ebc``, clean checkout)
    * - ``build/nesol_mce/scan/chains.txt``
      - Scan chain order, written at placement. ``make views`` does not copy
        it into the hand-off folder.
@@ -66,15 +67,15 @@ origin is the south-west corner of the outline, and the core is inset
 2.16 um on every side. The twelve SRAMs form one block of 136.32 x 86.16 um
 in the north-east corner, from (98.688, 73.680) to (235.008, 159.840),
 flush with the north and east core edges. That corner draws most of the
-block's current (36.3 of 75.0 mW at full load in run 18), and the worst
+block's current (36.3 of 75.2 mW at full load in run 26), and the worst
 VSS drop lies in it.
 
 Signal pins are on M4 on the west and east edges and on M5 on the north
 and south edges. Each pin is 0.024 um wide and reaches 0.096 um into the
 outline. The table gives the pin centres along each edge, in um from the
-origin, as the abstract of run 18 has them.
+origin, as the abstract of run 26 has them.
 
-.. list-table:: Pin groups by edge (run 18 abstract)
+.. list-table:: Pin groups by edge (run 26 abstract)
    :header-rows: 1
    :widths: 30 10 10 10 40
 
@@ -159,7 +160,7 @@ origin, as the abstract of run 18 has them.
      - M9
      - see `Supplies`_
 
-The abstract of run 18 obstructs M1 to M5 and M8 over the whole outline.
+The abstract of run 26 obstructs M1 to M5 and M8 over the whole outline.
 Chip signals cross the block only on the reserved M6 and M7 tracks (see
 `Routing over the block`_). M9 carries no obstruction and is left to the
 chip's supply grid (see `Supplies`_).
@@ -185,7 +186,7 @@ written by ``scripts/power_sources.tcl`` (``make power-sources``). A chip
 whose bumps over the block lie elsewhere or farther apart must compute the
 block's drop again with its own feed points.
 
-.. list-table:: Static IR drop (run 18, sign-off ``ir``)
+.. list-table:: Static IR drop (run 26, sign-off ``ir``)
    :header-rows: 1
    :widths: 16 22 22 40
 
@@ -194,15 +195,15 @@ block's drop again with its own feed points.
      - Left for the chip
      - Worst point
    * - VDD
-     - 0.85% (5.94 mV)
-     - 1.65% (11.56 mV)
-     - clock buffer below the bank 1 gate, at (125.604, 117.990)
+     - 0.89% (6.24 mV)
+     - 1.61% (11.26 mV)
+     - clock buffer below the bank 0 gate, at (125.712, 127.710)
    * - VSS
-     - 1.13% (7.89 mV)
-     - 1.37% (9.61 mV)
+     - 1.15% (8.07 mV)
+     - 1.35% (9.43 mV)
      - SRAM of bank 2, lane 3, at (226.648, 94.464)
 
-The drop was computed at 75.0 mW, the sign-off's power over the workload
+The drop was computed at 75.2 mW, the sign-off's power over the workload
 run at the typical corner (TT, 0.70 V), with each SRAM taken as 3 mW
 (36.3 mW for the twelve). The limit is 2.5% per rail for the whole path from
 bump to cell. The drops of the two levels add, so whatever the chip loses
@@ -229,7 +230,7 @@ models state the insertion delay as ``min_clock_tree_path`` and
 not depend on the slew the chip delivers. The mean arrival at the registers
 is the sign-off's own figure, and the port budgets count from it.
 
-.. list-table:: Insertion delay, rising edge (run 18), ps
+.. list-table:: Insertion delay, rising edge (run 26), ps
    :header-rows: 1
    :widths: 16 16 20 20 28
 
@@ -240,34 +241,34 @@ is the sign-off's own figure, and the port budgets count from it.
      - Mean at the registers
    * - ``clk``
      - SS
-     - 364.5
-     - 444.2
-     - 413.4
+     - 379.5
+     - 447.7
+     - 421.4
    * - ``clk``
      - TT
-     - 266.5
-     - 324.1
-     - 299.4
+     - 273.3
+     - 333.2
+     - 304.2
    * - ``clk``
      - FF
-     - 208.9
-     - 258.5
-     - 233.7
+     - 211.8
+     - 267.5
+     - 236.8
    * - ``cfg_clk``
      - SS
-     - 372.8
-     - 404.1
-     - 401.1
+     - 382.1
+     - 411.6
+     - 408.8
    * - ``cfg_clk``
      - TT
-     - 260.0
-     - 283.2
-     - 280.6
+     - 268.6
+     - 288.3
+     - 286.2
    * - ``cfg_clk``
      - FF
-     - 195.1
-     - 214.9
-     - 212.1
+     - 202.9
+     - 218.0
+     - 216.0
 
 The chip should balance the two clock pins to each other within the 25 ps,
 not to the two insertion delays, because the block has already balanced its
@@ -275,27 +276,27 @@ two trees to each other. The spread between a model's minimum and maximum
 is not the block's skew. The skew below is measured over the register and
 SRAM clock pins alone.
 
-.. list-table:: Clock skew (run 18, extracted)
+.. list-table:: Clock skew (run 26, extracted)
    :header-rows: 1
    :widths: 40 20 40
 
    * - Measure
      - Skew
      - Source
-   * - ``clk``, 12,434 register and SRAM clock pins, SS
-     - 67.5 ps (the plan's limit is 80 ps)
+   * - ``clk``, 12,507 register and SRAM clock pins, SS
+     - 52.0 ps (the plan's limit is 80 ps)
      - ``make check-skew``
    * - ``clk``, same pins, FF
-     - 44.1 ps
+     - 47.7 ps
      - ``make check-skew``
    * - ``cfg_clk`` mean against ``clk`` mean, SS and FF
-     - -12.6 ps and -23.3 ps
+     - -12.4 ps and -22.4 ps
      - ``make check-skew``
    * - ``clk``, largest offset of a port register from the mean, SS
-     - 32.4 ps
+     - 29.0 ps
      - sign-off ``clocks``
    * - Core clock skew, sign-off's own figure
-     - 61.2 ps
+     - 45.3 ps
      - sign-off ``clocks``
 
 Clock gating in idle
@@ -311,7 +312,7 @@ block's current and never the chip's clock timing. An idle ingress port
 keeps ``tready`` low until its branch runs and raises it within two cycles
 after ``tvalid`` rises, so no beat is lost.
 
-.. list-table:: Power at the typical corner (run 18, ``make check-idle-power``)
+.. list-table:: Power at the typical corner (run 26, ``make check-idle-power``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -319,11 +320,11 @@ after ``tvalid`` rises, so no beat is lost.
      - Workload
      - Idle
    * - Clock network
-     - 8.65 mW
-     - 0.69 mW
+     - 8.61 mW
+     - 0.71 mW
    * - Standard cells in all
-     - 38.74 mW
-     - 4.27 mW
+     - 38.89 mW
+     - 4.24 mW
 
 The step from idle to full load follows within a few cycles of the first
 ``tvalid``. Its effect on the chip's dynamic drop has not been analysed.
@@ -390,10 +391,11 @@ a port's delay, and sign-off picks the register nearest the mean arrival
 at each corner, so the constraints take the register nearest both means
 (the one whose larger offset at SS and FF is smallest). The ``-max``
 values are shifted by that register's distance at SS from the register
-nearest the mean at SS. In run 18 the registers are
-``u_fit_table.age_q[7][11]`` for ``clk``, with a shift of +0.01 ps (400 ps
-reads 400.01 ps on an input and 449.99 ps on an output), and
-``u_csr.rdata_q[6]`` for ``cfg_clk``, with -0.13 ps. A reference taken near the fast corner's mean alone was
+nearest the mean at SS. In run 26 the registers are
+``u_payload_buffer.gen_bank[0].gen_lane[1].u_sram.wdata_q[31]`` for
+``clk``, with a shift of +0.23 ps (400 ps reads 400.23 ps on an input and
+449.77 ps on an output), and ``u_csr.rdata_q[20]`` for ``cfg_clk``, with
+-0.18 ps. A reference taken near the fast corner's mean alone was
 7.6 ps early at SS in run 16, and the flat read-back then found a hold
 miss at SS (-3.1 ps on ``scan_in[7]``) that sign-off did not have.
 
@@ -479,9 +481,9 @@ a record or a packet, so the chip must follow these rules around ``rst_n``:
 
 Every ``in<i>_tready`` and ``out_tvalid`` stays low through the reset. The
 ports accept traffic within 4 cycles after ``rst_n`` is sampled high, and
-the bench's reset run saw the first beat accepted after 3 (run 18). The
+the bench's reset run saw the first beat accepted after 3 (run 26). The
 four-state reset check (``make check-reset``) found no unknown control
-output after either reset at these lengths (run 18).
+output after either reset at these lengths (run 26).
 
 Scan
 ----
@@ -496,7 +498,7 @@ to ``scan_out[k]``, and no chain mixes the two clocks. The scan flip-flops
 shift through their inverting output, so a chain of odd length inverts its
 data.
 
-.. list-table:: Scan chains (run 18, ``build/nesol_mce/scan/chains.txt``)
+.. list-table:: Scan chains (run 26, ``build/nesol_mce/scan/chains.txt``)
    :header-rows: 1
    :widths: 40 14 16 30
 
@@ -504,27 +506,23 @@ data.
      - Clock
      - Flops each
      - Inverting
-   * - 0 to 6 and 8 to 13
+   * - 0 to 14
      - ``clk``
-     - 828
-     - no
-   * - 7 and 14
-     - ``clk``
-     - 829
+     - 833
      - yes
    * - 15
      - ``cfg_clk``
      - 124
      - no
 
-The 16 chains hold all 12,546 flops. The chain file is written when the
+The 16 chains hold all 12,619 flops. The chain file is written when the
 chains are stitched at placement (``flow/place.tcl`` with
 ``flow/scan.tcl``). It has one line per chain with its number, clock,
 length, inversion and ports, followed by one line per flop in shift order
 from ``scan_in`` (position, instance, the polarity of its data against
 ``scan_in``, and its location in um). The scan flush (``make check-scan``)
-shifted every chain of the final netlist through 3,340 cycles and found the
-lengths and inversions of this file (run 18). No test patterns are part of
+shifted every chain of the final netlist through 3,356 cycles and found the
+lengths and inversions of this file (run 26). No test patterns are part of
 the hand-off.
 
 Routing over the block
@@ -552,7 +550,7 @@ pitch. The reserved tracks are those at 0.016 + 0.256k um from the origin,
 the chip's own M6 and M7 tracks at the same offset and pitch, a block origin
 on a multiple of 0.064 um puts them on the chip's tracks. The reserved
 track check (``make check-reserved``) found no block shape on any of the
-1,560 tracks, of 112,668 M6 and M7 shapes (run 18).
+1,560 tracks, of 114,454 M6 and M7 shapes (run 26).
 
 In the abstract, M6 and M7 are obstructed by bands between the reserved
 tracks. Each band ends one spacing from the edge of a wire on a reserved
@@ -561,9 +559,9 @@ The chip's router therefore spaces a wire from a band as from a single
 wire, because the wide-wire spacing of a wide band would close the track
 again. The abstract check in ``flow/views.tcl`` reads the abstract back
 and fails when a band comes within one spacing of a reserved track or a
-block shape lies outside the bands. On run 18 it found 633 bands on M6 and
+block shape lies outside the bands. On run 26 it found 633 bands on M6 and
 927 on M7, none of them within one spacing of a reserved track, and all of
-the block's 79,338 M6 and 33,330 M7 shapes under a band.
+the block's 80,507 M6 and 33,947 M7 shapes under a band.
 
 Note that OpenROAD's global router, as installed, merges all of an
 instance's obstructions on one layer into one box. Through this abstract it
@@ -595,7 +593,7 @@ kit alone:
   cell, outline, pin labels and cell counts with the abstract and the
   netlist.
 
-.. list-table:: Read-back of the run 18 views (``build/nesol_mce/reports/readback_*.rpt``)
+.. list-table:: Read-back of the run 26 views (``build/nesol_mce/reports/readback_*.rpt``)
    :header-rows: 1
    :widths: 24 14 62
 
@@ -604,32 +602,32 @@ kit alone:
      - Figures
    * - Flat timing, ``func``, SS, TT and FF
      - pass
-     - 87,463 instances, every driver annotated, no SDC warning, no
-       ``check_setup`` finding. Worst setup +6.0 ps (SS), worst hold
-       +0.3 ps (FF) and +5.3 ps (SS).
+     - 88,283 instances, every driver annotated, no SDC warning, no
+       ``check_setup`` finding. Worst setup +4.4 ps (SS), worst hold
+       +2.9 ps (FF) and +8.0 ps (SS).
    * - Flat timing, ``shift``, SS, TT and FF
      - pass
-     - Worst setup +3,145.9 ps (SS), worst hold +0.3 ps (FF)
+     - Worst setup +3,149.5 ps (SS), worst hold +2.9 ps (FF)
    * - Abstract and model in a top, SS, TT and FF
      - pass
      - 2,578 signal pins on their edges and layers, supply pins on M9 alone.
        633 M6 and 927 M7 reserved tracks of the top are free over the block,
        and no other track. 2,580 top nets routed with no violation. Input
-       setup and hold within 3.5 ps of the flat slack, output setup 3.1 to
-       7.8 ps above it.
+       setup and hold within 4.1 ps of the flat slack, output setup 3.1 to
+       7.7 ps above it.
    * - GDS in KLayout
      - pass
      - One top cell, outline 237.168 x 162.000 um as in the abstract, all
-       2,580 pin labels, 215 masters with the same count as in the netlist.
+       2,580 pin labels, 205 masters with the same count as in the netlist.
        The SRAM cell ``fakeram_256x64`` is empty.
 
 The models take an ideal slew on their inputs, so their clock-to-output
 arcs come out shorter than the flat timing with the constraints' driver on
-the clock pins, by up to 7.8 ps at SS. The tables are indexed by the
+the clock pins, by up to 7.7 ps at SS. The tables are indexed by the
 output load alone, so the chip's clock slew does not change them, and
 output setup timed by a model is optimistic by that much. Output hold is
 reported but not judged, because a model has only one clock-to-output
-table. Its output hold slack was 9.6 to 98.2 ps above the flat figure
+table. Its output hold slack was 10.0 to 77.0 ps above the flat figure
 (the largest on ``in<i>_tready`` at SS), so hold across the boundary must be checked
 flat. The kit has no layout of the SRAM, so the chip's layout must take
 ``fakeram_256x64`` from the same place as the block did.
@@ -638,9 +636,9 @@ Trunk-layer and idle-power figures
 ----------------------------------
 
 The hand-off includes two figures that the sign-off does not measure. Both
-come from the project's own scripts on the final database of run 18.
+come from the project's own scripts on the final database of run 26.
 
-.. list-table:: Own figures (run 18)
+.. list-table:: Own figures (run 26)
    :header-rows: 1
    :widths: 22 12 28 20 18
 
@@ -651,17 +649,17 @@ come from the project's own scripts on the final database of run 18.
      - Make target
    * - Clock trunk wire on M6 and M7
      - at least 95%
-     - 95.2% of 6,164.8 um on 150 trunk nets, routed wires
+     - 95.4% of 6,464.7 um on 157 trunk nets, routed wires
      - ``scripts/trunk_layers.tcl``
      - ``make check-trunk``
    * - Idle standard-cell power
      - at most 15% of full load
-     - 11.0% (4.274 of 38.744 mW)
+     - 10.9% (4.239 of 38.889 mW)
      - ``scripts/idle_power.py``
      - ``make check-idle-power``
 
-Of the trunk wire, 3,264.9 um lie on M6 and 2,604.4 um on M7. The rest
-(295.4 um, from M2 to M5) is the drop from the trunk nets to the pins
+Of the trunk wire, 3,470.3 um lie on M6 and 2,699.9 um on M7. The rest
+(294.5 um, from M2 to M5) is the drop from the trunk nets to the pins
 of the leaf buffers and gates below them. The local trees have leaf
 clusters of up to 30 registers within 25 um, their buffers sized toward
 each tap's median arrival, which keeps the clock-pin slew at TT under its
