@@ -16,7 +16,8 @@ clocks, electrical, IR drop, DRC and LVS, and ends with this line::
 
     SIGNOFF PASS nesol_mce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The release bars (``signoff run --release``) were not run on this build.
+The release bars (``signoff run --release``) pass on the same build
+(29 checks).
 Each table or section states its run once.
 
 Hand-off views

@@ -237,10 +237,15 @@ The hand-off manifest names run 26 and commit ``1cc1ebc`` (clean). ``make
 picture`` drew the layout pictures from the final GDS after the manifest
 was written.
 
-What was not run
-----------------
+Release bars and what was not run
+---------------------------------
 
-``signoff run --release`` was not run on this build. The layout was not
-rebuilt from an empty folder in one pass: the stages ran in three
-invocations of make, and the checkout moved to ``1cc1ebc`` between
+``signoff run signoff/nesol_mce.toml --release -j 8`` ran once on the same
+build from 11:29 to 14:07, with the checkout at ``26bcf89`` (documents only
+after ``1cc1ebc``), and ends::
+
+    SIGNOFF PASS nesol_mce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The layout was not rebuilt from an empty folder in one pass: the stages
+ran in three invocations of make, and the checkout moved to ``1cc1ebc`` between
 detailed routing and the ECO stage without changing any stage input.

@@ -42,8 +42,10 @@ on M6 and M7 95.4%, idle power 10.9%, reserved tracks empty, SLVT 1.4%,
 the scan flush, the four-state reset and the read-back of every hand-off
 view. Every own check has been seen to fail on a planted defect (run 13
 and, for the padding and keep-outs, `make check-faults` with
-`FAULT_FLOORPLAN_DEFECT`). `signoff run --release` was not run on that
-build. Its hand-off views carry run 26 and commit `1cc1ebc` in their
+`FAULT_FLOORPLAN_DEFECT`). `signoff run signoff/nesol_mce.toml --release`,
+run once on the same build at `26bcf89` (documents only after `1cc1ebc`),
+ends `SIGNOFF PASS nesol_mce: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`. Its hand-off views carry run 26 and commit `1cc1ebc` in their
 manifest.
 
 The signed-off RTL holds three changes since run 18, the layout of
