@@ -53,6 +53,9 @@ module mce_arbiter (
 
   output logic [3:0]    wanting,
   output logic [23:0]   ctx_owed,
+  output logic [7:0]    record_open,
+  output logic [39:0]   record_ctx,
+  output logic [39:0]   record_row,
   output logic          busy
 );
 
@@ -520,6 +523,14 @@ module mce_arbiter (
         ctx_owed[c] = ctx_owed[c] | (in_record_q[i] && owes_current[i] && (record_ctx_q[i] == 5'(c)));
       end
     end
+  end
+
+  // Words still owed by each source's record in progress, from the row of
+  // its next word on, for the egress read interlock
+  for (genvar i = 0; i < SOURCES; i++) begin : g_record
+    assign record_open[i] = in_record_q[i];
+    assign record_ctx[i*5 +: 5] = record_ctx_q[i];
+    assign record_row[i*5 +: 5] = record_offset_q[i][6:2];
   end
 
   // Record position, read only while in_record_q is set

@@ -1,6 +1,8 @@
-// Packet egress. Complete contexts are taken from the completion queue into a
-// current and a next packet register, and the current packet is cut into one
-// beat token per cycle, each of which reads one row. Tokens are issued against
+// Packet egress. Closed contexts are taken from the head of the egress queue
+// into a current and a next packet register, and the current packet is cut
+// into one beat token per cycle, each of which reads one row. A token waits
+// while any word of its row is still owed by a source or on its way through
+// the A, F and P stages or a holding register. Tokens are issued against
 // credits for the output register and a four-entry queue, so out_tready may
 // drop in any cycle, and each beat is built from lanes 2-3 of the previous row
 // (the carry) and lanes 0-1 of its own row, or from the header on the first.
@@ -22,6 +24,10 @@ module mce_egress (
   output logic         cq_pop,
   output logic         ctx_free_valid,
   output logic [4:0]   ctx_free_ctx,
+
+  input  logic [15:0]  owed_valid,
+  input  logic [79:0]  owed_ctx,
+  input  logic [79:0]  owed_row,
 
   output logic [2:0]   rd_hit,
   output logic [7:0]   rd_addr,
@@ -138,7 +144,7 @@ module mce_egress (
   logic         queue_push;
   logic         queue_pop;
 
-  // Context at the head of the completion queue. Context c = 3g + m starts
+  // Context at the head of the egress queue. Context c = 3g + m starts
   // in bank m at row address {g, 0}.
   always_comb begin
     popped.ctx        = cq_ctx;
@@ -156,7 +162,7 @@ module mce_egress (
     popped.keep_last  = 2'(cq_fill + 8'd1);
   end
 
-  // Completion queue pop. The pop is an event for the fit table, so it is
+  // Egress queue pop. The pop is an event for the fit table, so it is
   // only raised when this unit's clock passes the same edge.
   assign cq_pop         = cq_valid && running && !rst && !next_valid_q;
   assign pop_to_current = cq_pop && !current_valid_q;
@@ -198,9 +204,24 @@ module mce_egress (
     token.close_time = active.close_time;
   end
 
+  // Read interlock
+  // A row is read only once every word of it has been written. Rows are read
+  // in order and a closed packet takes no new words, so every owed range
+  // starts at or after the row we read next, and comparing its first row is
+  // enough.
+  logic row_owed;
+
+  always_comb begin
+    row_owed = 1'b0;
+    for (int s = 0; s < 16; s++) begin
+      row_owed = row_owed | (owed_valid[s] && (owed_ctx[s*5 +: 5] == active.ctx) &&
+                             (owed_row[s*5 +: 5] == active_beat[4:0]));
+    end
+  end
+
   // Issue against a credit, or against the slot that the port frees now
   assign out_pop = out_tvalid && out_tready;
-  assign issue   = active_valid && ((credit_q != 3'd0) || out_pop);
+  assign issue   = active_valid && ((credit_q != 3'd0) || out_pop) && !(token.has_row && row_owed);
 
   assign current_done           = current_valid_q && issue && (beat_q == current_q.beats_last);
   assign load_current_from_next = next_valid_q && (!current_valid_q || current_done);

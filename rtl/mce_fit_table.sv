@@ -1,4 +1,4 @@
-// Packet contexts, fit loop and completion queue.
+// Packet contexts, fit loop and egress queue.
 // A first chunk in the A register goes to the open context of its slot with
 // the least room that still fits, or opens the lowest free context. When its
 // slot already has four open packets it closes the fullest of them on demand
@@ -7,7 +7,7 @@
 // happen at the same edge, so the next record to that slot sees them. Closed
 // contexts join the egress queue one edge after their start event, once no
 // host owes a beat of their records, and egress takes the head of the queue
-// once every word of it has been written.
+// at once, reading behind the words that are still being written.
 module mce_fit_table (
   input  logic           clk,
   input  logic           rst,
@@ -42,7 +42,6 @@ module mce_fit_table (
   output logic [3:0]     f_words,
   output logic [511:0]   f_data,
 
-  input  logic [2:0]     hold_valid,
   input  logic [2:0]     wr_valid,
   input  logic [14:0]    wr_ctx,
   input  logic [8:0]     wr_words,
@@ -272,27 +271,20 @@ module mce_fit_table (
   assign close_demand = demand_close ? slot_pick : '0;
   assign close_placed = (place_fit & threshold_hit) | (threshold_at_open ? place_open : '0);
 
-  // Words held and written this cycle
+  // Words written this cycle
   // A row in a holding register is written in any cycle in which egress
   // does not read its bank. Each context adds up its own rows from the three
-  // holding registers, once for the rows held and once for those written.
-  logic [BANKS-1:0] holds [CONTEXTS];
-  logic [BANKS-1:0] wrote [CONTEXTS];
-  logic [3:0]       held [CONTEXTS];
-  logic [3:0]       written [CONTEXTS];
-  logic [CONTEXTS-1:0] held_blocked;
+  // holding registers.
+  logic [3:0] written [CONTEXTS];
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      held[c] = 4'd0;
       written[c] = 4'd0;
       for (int b = 0; b < BANKS; b++) begin
-        holds[c][b] = hold_valid[b] && (wr_ctx[b*5 +: 5] == 5'(c));
-        wrote[c][b] = holds[c][b] && wr_valid[b];
-        held[c] = held[c] + (holds[c][b] ? {1'b0, wr_words[b*3 +: 3]} : 4'd0);
-        written[c] = written[c] + (wrote[c][b] ? {1'b0, wr_words[b*3 +: 3]} : 4'd0);
+        if (wr_valid[b] && (wr_ctx[b*5 +: 5] == 5'(c))) begin
+          written[c] = written[c] + {1'b0, wr_words[b*3 +: 3]};
+        end
       end
-      held_blocked[c] = holds[c] != wrote[c];
     end
   end
 
@@ -320,11 +312,9 @@ module mce_fit_table (
   // members are simply behind every older member, and among themselves the
   // lower index goes first. The head is registered: each cycle we pick the
   // head that the queue will have after the edge, so egress pops from a
-  // flop. Egress takes the head only once it is complete, so a packet that
-  // joins later never leaves before it.
+  // flop. Egress takes the head as soon as it is there, and its read
+  // interlock holds each row back until that row has been written.
   logic [CONTEXTS-1:0] joining;
-  logic [CONTEXTS-1:0] complete;
-  logic [CONTEXTS-1:0] complete_q;
   logic [CONTEXTS-1:0] joined_q;
   logic [CONTEXTS-1:0] older;
   logic [CONTEXTS-1:0] older_next;
@@ -335,24 +325,8 @@ module mce_fit_table (
   logic [CONTEXTS-1:0] pop_head;
   logic [CONTEXTS-1:0] free_hit;
 
-  // Every pending word is either still on its way or in a holding register,
-  // so a context is complete when all its pending words are held and none
-  // of its held rows waits for an egress read. This needs registers only,
-  // not the written words. A reservation added at the last edge has no held
-  // rows yet, so it rules the context out without an adder. Once a closed
-  // context that no host owes is complete, it stays complete until egress
-  // takes it.
-  logic [CONTEXTS-1:0] all_held;
-
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      all_held[c] = !added_q[c] && (pending_q[c] == {4'd0, held[c]});
-    end
-  end
-
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_queue
     assign joining[c] = is_closed[c] && !queued_q[c] && !ctx_owed[c];
-    assign complete[c] = all_held[c] && !held_blocked[c];
     assign free_hit[c] = ctx_free_valid && (ctx_free_ctx == 5'(c));
   end
 
@@ -415,7 +389,7 @@ module mce_fit_table (
   end
 
   // Head of the queue and its packet fields to egress
-  assign cq_valid = |(head_q & complete_q);
+  assign cq_valid = |head_q;
 
   always_comb begin
     cq_ctx = 5'd0;
@@ -632,7 +606,6 @@ module mce_fit_table (
       timeout_flag_q <= '0;
       feed_flag_q <= '0;
       queued_q <= '0;
-      complete_q <= '0;
       head_q <= '0;
       joined_q <= '0;
       added_q <= '0;
@@ -641,7 +614,6 @@ module mce_fit_table (
       timeout_flag_q <= timeout_flag_d;
       feed_flag_q <= feed_flag_d;
       queued_q <= queued_d;
-      complete_q <= complete;
       head_q <= head_d;
       joined_q <= joining;
       added_q <= place_fit;

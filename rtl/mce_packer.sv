@@ -22,6 +22,7 @@ module mce_packer (
   output logic [767:0] pk_data,
   output logic [14:0]  pk_ctx,
   output logic [8:0]   pk_words,
+  output logic [2:0]   pk_held,
 
   output logic         stall,
   output logic         busy
@@ -157,6 +158,7 @@ module mce_packer (
     assign pk_words[b*3 +: 3] = p_valid[b] ? p_words[b] : new_words[b];
   end
 
+  assign pk_held = p_valid;
   assign busy = |p_valid;
 
 endmodule

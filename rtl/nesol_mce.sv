@@ -191,6 +191,16 @@ module nesol_mce #(
   logic [2:0]    wr_valid;
   logic [14:0]   wr_ctx;
   logic [8:0]    wr_words;
+  logic [2:0]    pk_held;
+  logic [14:0]   hold_row;
+
+  // Rows still owed, for the egress read interlock
+  logic [7:0]    record_open;
+  logic [39:0]   record_ctx;
+  logic [39:0]   record_row;
+  logic [15:0]   owed_valid;
+  logic [79:0]   owed_ctx;
+  logic [79:0]   owed_row;
 
   // Fit table and egress
   logic          cq_valid;
@@ -495,6 +505,9 @@ module nesol_mce #(
     .a_data         (a_data),
     .wanting        (wanting),
     .ctx_owed       (ctx_owed),
+    .record_open    (record_open),
+    .record_ctx     (record_ctx),
+    .record_row     (record_row),
     .busy           (arbiter_busy)
   );
 
@@ -528,7 +541,6 @@ module nesol_mce #(
     .f_offset            (f_offset),
     .f_words             (f_words),
     .f_data              (f_data),
-    .hold_valid          (hold_valid),
     .wr_valid            (wr_valid),
     .wr_ctx              (wr_ctx),
     .wr_words            (wr_words),
@@ -578,6 +590,7 @@ module nesol_mce #(
     .pk_data       (pk_data),
     .pk_ctx        (pk_ctx),
     .pk_words      (pk_words),
+    .pk_held       (pk_held),
     .stall         (stall),
     .busy          (packer_busy)
   );
@@ -597,11 +610,19 @@ module nesol_mce #(
     .wr_valid      (wr_valid),
     .wr_ctx        (wr_ctx),
     .wr_words      (wr_words),
+    .hold_row      (hold_row),
     .rd_hit        (rd_hit),
     .rd_addr       (rd_addr),
     .rd_select     (rd_select),
     .rd_data       (rd_data)
   );
+
+  // Rows still owed: the record in progress of each source, the later chunk
+  // in the A register, the chunk in the F register, the rows waiting in the
+  // P registers and the held rows that are not written in this cycle
+  assign owed_valid = {hold_valid & ~wr_valid, pk_held, f_valid, a_valid && !a_first, record_open};
+  assign owed_ctx = {wr_ctx, pk_ctx, f_ctx, a_ctx, record_ctx};
+  assign owed_row = {hold_row, pk_addr[16 +: 5], pk_addr[8 +: 5], pk_addr[0 +: 5], f_offset[6:2], a_offset[6:2], record_row};
 
   // Egress
   mce_egress u_egress (
@@ -620,6 +641,9 @@ module nesol_mce #(
     .cq_pop         (cq_pop),
     .ctx_free_valid (ctx_free_valid),
     .ctx_free_ctx   (ctx_free_ctx),
+    .owed_valid     (owed_valid),
+    .owed_ctx       (owed_ctx),
+    .owed_row       (owed_row),
     .rd_hit         (rd_hit),
     .rd_addr        (rd_addr),
     .rd_select      (rd_select),
