@@ -69,6 +69,7 @@ module mce_arbiter (
   logic [SOURCES-1:0] inflight_q;
   logic [SOURCES-1:0] urgent_q;
   logic [SOURCES-1:0] urgent_before_q [SOURCES];
+  logic [SOURCES-1:0] placed_before_q [SOURCES];
   logic [SOURCES-1:0] owed_q;
   logic [4:0]         record_ctx_q [SOURCES];
   logic [6:0]         record_offset_q [SOURCES];
@@ -184,8 +185,8 @@ module mce_arbiter (
 
   // Urgent sources go in the order in which they became urgent, so the packet
   // that closed first is completed first. urgent_before_q[i][j] is set while
-  // source j became urgent before source i, or at the same edge with a lower
-  // index. The round-robin candidates are formed beside it and chosen at the
+  // source j became urgent before source i, or at the same edge with a record
+  // placed earlier. The round-robin candidates are formed beside it and chosen at the
   // end, which keeps the grant a few levels shorter than a serial chain.
   logic [SOURCES-1:0] urgent_oldest;
   logic [SOURCES-1:0] eligible_upper;
@@ -451,6 +452,25 @@ module mce_arbiter (
                             (first_pop[i] && !first_done && ctx_closed[fr_ctx]);
   end
 
+  // Placement order
+  // placed_before[i][j] is set while source j's record was placed before
+  // source i's. Sources that become urgent at the same edge go in this
+  // order, so the rows of one packet are written roughly in the order that
+  // egress reads them. The record placed now is the newest.
+  logic [SOURCES-1:0] placed_before [SOURCES];
+
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      for (int j = 0; j < SOURCES; j++) begin
+        placed_before[i][j] = (i != j) && (first_pop[i] || (!first_pop[j] && placed_before_q[i][j]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    placed_before_q <= placed_before;
+  end
+
   // Source state
   always_ff @(posedge clk) begin
     for (int i = 0; i < SOURCES; i++) begin
@@ -466,7 +486,7 @@ module mce_arbiter (
         urgent_q[i] <= urgent_next[i];
         for (int j = 0; j < SOURCES; j++) begin
           if (urgent_next[i] && !urgent_q[i]) begin
-            urgent_before_q[i][j] <= urgent_q[j] || (urgent_next[j] && (j < i));
+            urgent_before_q[i][j] <= urgent_q[j] || (urgent_next[j] && placed_before[i][j]);
           end else if (urgent_next[j] && !urgent_q[j]) begin
             urgent_before_q[i][j] <= 1'b0;
           end
