@@ -1,8 +1,10 @@
 // Source arbiter and A register.
 // One source is granted per cycle, round robin, and sources whose record in
-// progress sits in a closed packet go first, oldest close first. A chunk is the
-// head beat plus the next beat of the same record, the beat with an early tlast
-// plus up to four zero words, or up to eight zero words after that.
+// progress sits in a closed packet go first. Those of packets that egress
+// reads or holds in its queue go in egress order, and the others after them
+// in the order of their closes. A chunk is the head beat plus the next beat of
+// the same record, the beat with an early tlast plus up to four zero words,
+// or up to eight zero words after that.
 // A first chunk waits for its registered fit result before the buffer pops,
 // while a later chunk updates its source at the grant and pops as it leaves
 // the A register, which holds control fields only because the beats are read
@@ -29,6 +31,7 @@ module mce_arbiter (
   input  logic [7:0]    cfg_mtu_words,
   input  logic [7:0]    cfg_thr_words,
   input  logic [23:0]   ctx_closed,
+  input  logic [23:0]   ctx_queued,
   input  logic          ctx_free_valid,
   output logic [4:0]    check_slot,
   input  logic          check_live,
@@ -61,6 +64,7 @@ module mce_arbiter (
 
   localparam int SOURCES = 8;
   localparam int CONTEXTS = 24;
+  localparam int PAIRS = SOURCES * (SOURCES - 1) / 2;
 
   // Source state
   logic [SOURCES-1:0] in_record_q;
@@ -68,8 +72,9 @@ module mce_arbiter (
   logic [SOURCES-1:0] waiting_q;
   logic [SOURCES-1:0] inflight_q;
   logic [SOURCES-1:0] urgent_q;
-  logic [SOURCES-1:0] urgent_before_q [SOURCES];
-  logic [SOURCES-1:0] placed_before_q [SOURCES];
+  logic [SOURCES-1:0] queued_q;
+  logic [PAIRS-1:0]   urgent_pair_q;
+  logic [PAIRS-1:0]   placed_pair_q;
   logic [SOURCES-1:0] owed_q;
   logic [4:0]         record_ctx_q [SOURCES];
   logic [6:0]         record_offset_q [SOURCES];
@@ -136,6 +141,33 @@ module mce_arbiter (
     end
   end
 
+  // Order matrices
+  // Both orders below are total, so only the pairs j < i are stored, and
+  // entry [j][i] is the inverse of entry [i][j].
+  function automatic int pair(input int i, input int j);
+    return i * (i - 1) / 2 + j;
+  endfunction
+
+  logic [SOURCES-1:0] urgent_order [SOURCES];
+  logic [SOURCES-1:0] placed_order [SOURCES];
+
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      for (int j = 0; j < SOURCES; j++) begin
+        if (j < i) begin
+          urgent_order[i][j] = urgent_pair_q[pair(i, j)];
+          placed_order[i][j] = placed_pair_q[pair(i, j)];
+        end else if (j > i) begin
+          urgent_order[i][j] = !urgent_pair_q[pair(j, i)];
+          placed_order[i][j] = !placed_pair_q[pair(j, i)];
+        end else begin
+          urgent_order[i][j] = 1'b0;
+          placed_order[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
   // Requests
   // A source in a zero tail needs no buffered beat. A granted chunk masks its
   // source until its beats are popped.
@@ -183,11 +215,14 @@ module mce_arbiter (
     assign blocked[i] = !in_record_q[i] && (!ready_q[i] || (unchecked_q[i] && a_valid_q)) && !room_free && !ctx_free_valid;
   end
 
-  // Urgent sources go in the order in which they became urgent, so the packet
-  // that closed first is completed first. urgent_before_q[i][j] is set while
-  // source j became urgent before source i, or at the same edge with a record
-  // placed earlier. The round-robin candidates are formed beside it and chosen at the
-  // end, which keeps the grant a few levels shorter than a serial chain.
+  // Urgent sources go in the order in which egress will read their rows.
+  // Sources whose packet is in the egress queue or being read come first, in
+  // the order in which their packets joined the queue, and then those of
+  // packets that are closed but not yet queued, in the order of their closes.
+  // urgent_order[i][j] is set while source j goes before source i, and
+  // sources that enter a group at the same edge go in placement order. The
+  // round-robin candidates are formed beside it and chosen at the end, which
+  // keeps the grant a few levels shorter than a serial chain.
   logic [SOURCES-1:0] urgent_oldest;
   logic [SOURCES-1:0] eligible_upper;
 
@@ -198,7 +233,7 @@ module mce_arbiter (
   assign eligible_upper = eligible & upper_mask;
 
   for (genvar i = 0; i < SOURCES; i++) begin : g_oldest
-    assign urgent_oldest[i] = urgent_eligible[i] && !(|(urgent_eligible & urgent_before_q[i]));
+    assign urgent_oldest[i] = urgent_eligible[i] && !(|(urgent_eligible & urgent_order[i]));
   end
 
   always_comb begin
@@ -444,32 +479,49 @@ module mce_arbiter (
   end
 
   // A first chunk whose placement closed its packet makes its source urgent
-  // at the edge after the close, like every other record in that packet.
+  // at the edge after the close, like every other record in that packet. A
+  // source stays urgent while egress reads its packet, and is queued from the
+  // edge after its packet joined the egress queue.
   logic [SOURCES-1:0] urgent_next;
+  logic [SOURCES-1:0] queued_next;
 
   for (genvar i = 0; i < SOURCES; i++) begin : g_urgent
     assign urgent_next[i] = (in_record_q[i] && ctx_closed[record_ctx_q[i]]) ||
                             (first_pop[i] && !first_done && ctx_closed[fr_ctx]);
+    assign queued_next[i] = in_record_q[i] && ctx_queued[record_ctx_q[i]];
   end
 
   // Placement order
   // placed_before[i][j] is set while source j's record was placed before
-  // source i's. Sources that become urgent at the same edge go in this
-  // order, so the rows of one packet are written roughly in the order that
-  // egress reads them. The record placed now is the newest.
+  // source i's. Sources that enter an urgent group at the same edge go in
+  // this order, so the rows of one packet are written roughly in the order
+  // that egress reads them. The record placed now is the newest.
   logic [SOURCES-1:0] placed_before [SOURCES];
 
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
       for (int j = 0; j < SOURCES; j++) begin
-        placed_before[i][j] = (i != j) && (first_pop[i] || (!first_pop[j] && placed_before_q[i][j]));
+        placed_before[i][j] = (i != j) && (first_pop[i] || (!first_pop[j] && placed_order[i][j]));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    placed_before_q <= placed_before;
+    for (int i = 1; i < SOURCES; i++) begin
+      for (int j = 0; j < i; j++) begin
+        placed_pair_q[pair(i, j)] <= placed_before[i][j];
+      end
+    end
   end
+
+  // A source that enters the queued group goes behind every queued source and
+  // ahead of every other urgent one. A source that becomes urgent goes behind
+  // every urgent source.
+  logic [SOURCES-1:0] enter_queued;
+  logic [SOURCES-1:0] enter_urgent;
+
+  assign enter_queued = queued_next & ~queued_q;
+  assign enter_urgent = urgent_next & ~urgent_q;
 
   // Source state
   always_ff @(posedge clk) begin
@@ -480,15 +532,23 @@ module mce_arbiter (
         waiting_q[i] <= 1'b0;
         inflight_q[i] <= 1'b0;
         urgent_q[i] <= 1'b0;
-        urgent_before_q[i] <= '0;
+        queued_q[i] <= 1'b0;
+        for (int j = 0; j < i; j++) begin
+          urgent_pair_q[pair(i, j)] <= 1'b0;
+        end
         owed_q[i] <= 1'b0;
       end else begin
         urgent_q[i] <= urgent_next[i];
-        for (int j = 0; j < SOURCES; j++) begin
-          if (urgent_next[i] && !urgent_q[i]) begin
-            urgent_before_q[i][j] <= urgent_q[j] || (urgent_next[j] && placed_before[i][j]);
-          end else if (urgent_next[j] && !urgent_q[j]) begin
-            urgent_before_q[i][j] <= 1'b0;
+        queued_q[i] <= queued_next[i];
+        for (int j = 0; j < i; j++) begin
+          if (enter_queued[i]) begin
+            urgent_pair_q[pair(i, j)] <= queued_q[j] || (enter_queued[j] && placed_before[i][j]);
+          end else if (enter_urgent[i]) begin
+            urgent_pair_q[pair(i, j)] <= urgent_q[j] || (enter_urgent[j] && placed_before[i][j]);
+          end else if (enter_queued[j]) begin
+            urgent_pair_q[pair(i, j)] <= !queued_q[i];
+          end else if (enter_urgent[j]) begin
+            urgent_pair_q[pair(i, j)] <= 1'b0;
           end
         end
 

@@ -13,6 +13,7 @@ module mce_egress (
   input  logic         running,
 
   input  logic         cq_valid,
+  input  logic [23:0]  cq_head,
   input  logic [4:0]   cq_ctx,
   input  logic [2:0]   cq_group,
   input  logic [1:0]   cq_bank,
@@ -26,8 +27,10 @@ module mce_egress (
   output logic [4:0]   ctx_free_ctx,
 
   input  logic [15:0]  owed_valid,
+  input  logic [15:0]  owed_next,
   input  logic [79:0]  owed_ctx,
   input  logic [79:0]  owed_row,
+  input  logic [17:0]  owed_group,
 
   output logic [2:0]   rd_hit,
   output logic [7:0]   rd_addr,
@@ -89,7 +92,6 @@ module mce_egress (
   logic [1:0]  row_bank_q;
 
   packet_t     active;
-  logic        active_valid;
   logic [5:0]  active_beat;
   logic        active_rows_done;
   logic [1:0]  active_bank;
@@ -98,6 +100,8 @@ module mce_egress (
   logic        current_done;
   token_t      token;
   logic        issue;
+  logic        credit_ok;
+  logic        current_issue;
   logic        load_current_from_next;
   logic        pop_to_current;
   logic        pop_to_next;
@@ -188,8 +192,6 @@ module mce_egress (
     end
   end
 
-  assign active_valid = current_valid_q || pop_to_current;
-
   // Token of the active packet
   always_comb begin
     token.first      = active_beat == 6'd0;
@@ -208,22 +210,79 @@ module mce_egress (
   // A row is read only once every word of it has been written. Rows are read
   // in order and a closed packet takes no new words, so every owed range
   // starts at or after the row we read next, and comparing its first row is
-  // enough.
-  logic row_owed;
+  // enough. Words only ever leave the owed places, so a row found written
+  // stays written and a compare made a cycle early can only make us wait
+  // longer. The current packet's row is therefore compared a cycle ahead
+  // into owed_q, which keeps the 16 compares off the issue path.
+  logic       owed_q;
+  logic       head_owed;
+  logic       row_owed;
+  logic [4:0] compare_row;
+  logic       compare_owed;
+  logic       next_owed;
 
+  // A packet taken in its own cycle reads row 0, which only a first chunk in
+  // the F register, a P register or a holding register can still owe,
+  // because a first chunk carries at least four words or its whole record.
+  // Places 10 to 15 are the P and holding registers of banks 0 to 2, and
+  // row 0 of context 3g + m sits in bank m at group g. The places are looked
+  // up in the one-hot head of the egress queue, not in its encoded context.
   always_comb begin
-    row_owed = 1'b0;
-    for (int s = 0; s < 16; s++) begin
-      row_owed = row_owed | (owed_valid[s] && (owed_ctx[s*5 +: 5] == active.ctx) &&
-                             (owed_row[s*5 +: 5] == active_beat[4:0]));
+    head_owed = 1'b0;
+    for (int c = 0; c < 24; c++) begin
+      head_owed = head_owed | (owed_valid[9] && (owed_row[9*5 +: 5] == 5'd0) &&
+                               (owed_ctx[9*5 +: 5] == 5'(c)) && cq_head[c]);
+    end
+    for (int s = 10; s < 16; s++) begin
+      for (int g = 0; g < 8; g++) begin
+        head_owed = head_owed | (owed_valid[s] && (owed_row[s*5 +: 5] == 5'd0) &&
+                                 (owed_group[(s-10)*3 +: 3] == 3'(g)) && cq_head[3*g + (s-10) % 3]);
+      end
     end
   end
 
-  // Issue against a credit, or against the slot that the port frees now
-  assign out_pop = out_tvalid && out_tready;
-  assign issue   = active_valid && ((credit_q != 3'd0) || out_pop) && !(token.has_row && row_owed);
+  assign row_owed = current_valid_q ? owed_q : head_owed;
 
-  assign current_done           = current_valid_q && issue && (beat_q == current_q.beats_last);
+  // Row for the next cycle: the row we wait on, or the one after the row
+  // read now. It sits in a different bank from the row read now, so it is
+  // compared against the places that will still owe words after the edge.
+  assign compare_row = active_beat[4:0] + {4'd0, !row_owed};
+
+  always_comb begin
+    compare_owed = 1'b0;
+    for (int s = 0; s < 16; s++) begin
+      compare_owed = compare_owed | (owed_next[s] && (owed_ctx[s*5 +: 5] == active.ctx) &&
+                                     (owed_row[s*5 +: 5] == compare_row));
+    end
+  end
+
+  // Row 0 of the packet in the next register
+  always_comb begin
+    next_owed = 1'b0;
+    for (int s = 9; s < 16; s++) begin
+      next_owed = next_owed | (owed_valid[s] && (owed_row[s*5 +: 5] == 5'd0) &&
+                               (owed_ctx[s*5 +: 5] == next_q.ctx));
+    end
+  end
+
+  // A row that was free and is not read now stays free
+  always_ff @(posedge clk) begin
+    if (load_current_from_next) begin
+      owed_q <= next_owed;
+    end else begin
+      owed_q <= compare_owed && (row_owed || issue);
+    end
+  end
+
+  // Issue against a credit, or against the slot that the port frees now.
+  // The end of the current packet is formed from owed_q alone, which keeps
+  // the head lookup out of the load of the packet registers.
+  assign out_pop       = out_tvalid && out_tready;
+  assign credit_ok     = (credit_q != 3'd0) || out_pop;
+  assign current_issue = credit_ok && (rows_done_q || !owed_q);
+  assign issue         = current_valid_q ? current_issue : (pop_to_current && credit_ok && !head_owed);
+
+  assign current_done           = current_valid_q && current_issue && (beat_q == current_q.beats_last);
   assign load_current_from_next = next_valid_q && (!current_valid_q || current_done);
 
   // Packet registers

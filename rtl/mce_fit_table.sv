@@ -33,6 +33,7 @@ module mce_fit_table (
   output logic [4:0]     fr_ctx,
   output logic [6:0]     fr_offset,
   output logic [23:0]    ctx_closed,
+  output logic [23:0]    ctx_queued,
 
   output logic           f_valid,
   output logic [4:0]     f_ctx,
@@ -47,6 +48,7 @@ module mce_fit_table (
   input  logic [8:0]     wr_words,
 
   output logic           cq_valid,
+  output logic [23:0]    cq_head,
   output logic [4:0]     cq_ctx,
   output logic [2:0]     cq_group,
   output logic [1:0]     cq_bank,
@@ -390,6 +392,7 @@ module mce_fit_table (
 
   // Head of the queue and its packet fields to egress
   assign cq_valid = |head_q;
+  assign cq_head = head_q;
 
   always_comb begin
     cq_ctx = 5'd0;
@@ -735,6 +738,9 @@ module mce_fit_table (
   assign egress_work = |(is_closed | is_draining);
   assign busy = f_valid || evt_record || (threshold_flag_closes != 5'd0) || threshold_placed_close || (evt_close_timeout != 5'd0) || (evt_close_demand != 2'd0) || (|added_q);
 
-  assign ctx_closed = is_closed;
+  // Closed packets until egress frees them, and those of them that have
+  // joined the egress queue
+  assign ctx_closed = is_closed | is_draining;
+  assign ctx_queued = queued_q | is_draining;
 
 endmodule

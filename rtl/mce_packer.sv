@@ -23,6 +23,9 @@ module mce_packer (
   output logic [14:0]  pk_ctx,
   output logic [8:0]   pk_words,
   output logic [2:0]   pk_held,
+  output logic [23:0]  pk_held_addr,
+  output logic [14:0]  pk_held_ctx,
+  output logic         pk_first_direct,
 
   output logic         stall,
   output logic         busy
@@ -158,7 +161,17 @@ module mce_packer (
     assign pk_words[b*3 +: 3] = p_valid[b] ? p_words[b] : new_words[b];
   end
 
+  // Rows waiting in the P registers, straight from the registers
+  for (genvar b = 0; b < BANKS; b++) begin : g_held
+    assign pk_held_addr[b*8 +: 8] = p_addr[b];
+    assign pk_held_ctx[b*5 +: 5] = p_ctx[b];
+  end
+
   assign pk_held = p_valid;
+
+  // The first row of the chunk goes straight into its holding register
+  assign pk_first_direct = offer_new[row_zero_bank] && !keep_new[row_zero_bank];
+
   assign busy = |p_valid;
 
 endmodule

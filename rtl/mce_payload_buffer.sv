@@ -22,7 +22,7 @@ module mce_payload_buffer (
   output logic [2:0]   wr_valid,
   output logic [14:0]  wr_ctx,
   output logic [8:0]   wr_words,
-  output logic [14:0]  hold_row,
+  output logic [23:0]  hold_addr,
 
   input  logic [2:0]   rd_hit,
   input  logic [7:0]   rd_addr,
@@ -77,7 +77,7 @@ module mce_payload_buffer (
     assign wr_valid[b]          = drain;
     assign wr_ctx[b*5 +: 5]     = hold_ctx_q;
     assign wr_words[b*3 +: 3]   = hold_words_q;
-    assign hold_row[b*5 +: 5]   = hold_addr_q[4:0];
+    assign hold_addr[b*8 +: 8]  = hold_addr_q;
 
     // SRAM lanes
     for (genvar l = 0; l < LANES; l++) begin : gen_lane

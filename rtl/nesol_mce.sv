@@ -162,6 +162,7 @@ module nesol_mce #(
   logic [4:0]    fr_ctx;
   logic [6:0]    fr_offset;
   logic [23:0]   ctx_closed;
+  logic [23:0]   ctx_queued;
   logic [23:0]   ctx_owed;
   logic [7:0]    owes_head;
   logic [7:0]    owes_current;
@@ -192,18 +193,24 @@ module nesol_mce #(
   logic [14:0]   wr_ctx;
   logic [8:0]    wr_words;
   logic [2:0]    pk_held;
-  logic [14:0]   hold_row;
+  logic [23:0]   pk_held_addr;
+  logic [14:0]   pk_held_ctx;
+  logic          pk_first_direct;
+  logic [23:0]   hold_addr;
 
   // Rows still owed, for the egress read interlock
   logic [7:0]    record_open;
   logic [39:0]   record_ctx;
   logic [39:0]   record_row;
   logic [15:0]   owed_valid;
+  logic [15:0]   owed_next;
   logic [79:0]   owed_ctx;
   logic [79:0]   owed_row;
+  logic [17:0]   owed_group;
 
   // Fit table and egress
   logic          cq_valid;
+  logic [23:0]   cq_head;
   logic [4:0]    cq_ctx;
   logic [2:0]    cq_group;
   logic [1:0]    cq_bank;
@@ -484,6 +491,7 @@ module nesol_mce #(
     .cfg_mtu_words  (cfg_mtu_words),
     .cfg_thr_words  (cfg_thr_words),
     .ctx_closed     (ctx_closed),
+    .ctx_queued     (ctx_queued),
     .ctx_free_valid (ctx_free_valid),
     .check_slot     (check_slot),
     .check_live     (check_live),
@@ -534,6 +542,7 @@ module nesol_mce #(
     .fr_ctx              (fr_ctx),
     .fr_offset           (fr_offset),
     .ctx_closed          (ctx_closed),
+    .ctx_queued          (ctx_queued),
     .f_valid             (f_valid),
     .f_ctx               (f_ctx),
     .f_group             (f_group),
@@ -545,6 +554,7 @@ module nesol_mce #(
     .wr_ctx              (wr_ctx),
     .wr_words            (wr_words),
     .cq_valid            (cq_valid),
+    .cq_head             (cq_head),
     .cq_ctx              (cq_ctx),
     .cq_group            (cq_group),
     .cq_bank             (cq_bank),
@@ -591,6 +601,9 @@ module nesol_mce #(
     .pk_ctx        (pk_ctx),
     .pk_words      (pk_words),
     .pk_held       (pk_held),
+    .pk_held_addr  (pk_held_addr),
+    .pk_held_ctx   (pk_held_ctx),
+    .pk_first_direct (pk_first_direct),
     .stall         (stall),
     .busy          (packer_busy)
   );
@@ -610,7 +623,7 @@ module nesol_mce #(
     .wr_valid      (wr_valid),
     .wr_ctx        (wr_ctx),
     .wr_words      (wr_words),
-    .hold_row      (hold_row),
+    .hold_addr     (hold_addr),
     .rd_hit        (rd_hit),
     .rd_addr       (rd_addr),
     .rd_select     (rd_select),
@@ -621,8 +634,18 @@ module nesol_mce #(
   // in the A register, the chunk in the F register, the rows waiting in the
   // P registers and the held rows that are not written in this cycle
   assign owed_valid = {hold_valid & ~wr_valid, pk_held, f_valid, a_valid && !a_first, record_open};
-  assign owed_ctx = {wr_ctx, pk_ctx, f_ctx, a_ctx, record_ctx};
-  assign owed_row = {hold_row, pk_addr[16 +: 5], pk_addr[8 +: 5], pk_addr[0 +: 5], f_offset[6:2], a_offset[6:2], record_row};
+
+  // Places that still owe their words after this edge. A row that enters
+  // or stays in a holding register at this edge is written in the next
+  // cycle unless egress reads its bank then, which egress never does for
+  // the row it compares.
+  assign owed_next = {3'b000, pk_held & ~pb_hold_ready, f_valid && !pk_first_direct, a_valid && !a_first,
+                      record_open};
+  assign owed_ctx = {wr_ctx, pk_held_ctx, f_ctx, a_ctx, record_ctx};
+  assign owed_row = {hold_addr[16 +: 5], hold_addr[8 +: 5], hold_addr[0 +: 5], pk_held_addr[16 +: 5],
+                     pk_held_addr[8 +: 5], pk_held_addr[0 +: 5], f_offset[6:2], a_offset[6:2], record_row};
+  assign owed_group = {hold_addr[21 +: 3], hold_addr[13 +: 3], hold_addr[5 +: 3], pk_held_addr[21 +: 3],
+                       pk_held_addr[13 +: 3], pk_held_addr[5 +: 3]};
 
   // Egress
   mce_egress u_egress (
@@ -630,6 +653,7 @@ module nesol_mce #(
     .rst            (rst_egress),
     .running        (egress_enable),
     .cq_valid       (cq_valid),
+    .cq_head        (cq_head),
     .cq_ctx         (cq_ctx),
     .cq_group       (cq_group),
     .cq_bank        (cq_bank),
@@ -642,8 +666,10 @@ module nesol_mce #(
     .ctx_free_valid (ctx_free_valid),
     .ctx_free_ctx   (ctx_free_ctx),
     .owed_valid     (owed_valid),
+    .owed_next      (owed_next),
     .owed_ctx       (owed_ctx),
     .owed_row       (owed_row),
+    .owed_group     (owed_group),
     .rd_hit         (rd_hit),
     .rd_addr        (rd_addr),
     .rd_select      (rd_select),
