@@ -179,15 +179,10 @@ module nesol_mce_tb;
   int truncated_latency_samples;
   int eight_port_latency_max;
   int eight_port_latency_samples;
-
-  // Close-to-egress bounds of the two listed misses of the 16-cycle bound.
-  // A packet that may still owe zero words of a cut record at its start
-  // event waits for them, up to eight words a cycle, and eight 16-word
-  // records cut on beat 1 from eight ports at one edge take 25 cycles. A
-  // packet that holds records of all eight ports whose last beats may still
-  // be in their ingress buffers waits for one chunk grant a cycle, 17.
-  localparam int TRUNCATED_LATENCY = 25;
-  localparam int EIGHT_PORT_LATENCY = 17;
+  int last_beat_excess_max;
+  int last_beat_samples;
+  int packet_idle_max;
+  int packet_idle;
 
   function automatic record_plan_t plan_record(int slot, int length);
     record_plan_t plan;
@@ -492,10 +487,16 @@ module nesol_mce_tb;
   //
   // A packet is held to the latency bound when every other packet closed at
   // or before its start event had ended by then and out_tready stayed high
-  // up to its first beat. Packets that leave after it can have closed by its
-  // start event, so the packet is judged only once every record whose first
-  // beat came by its start event has left. Such a record is in every packet
-  // closed by then.
+  // up to its first beat. Its first beat must then come within 16 cycles of
+  // the start event, and, if out_tready also stayed high up to its last
+  // beat, its last beat within 16 + B - 1 cycles for a packet of B beats.
+  // Packets that leave after it can have closed by its start event, so the
+  // packet is judged only once every record whose first beat came by its
+  // start event has left. Such a record is in every packet closed by then.
+  //
+  // Packets that may still owe words at the start event, of a cut record or
+  // of all eight ports, are held to the same bounds and counted apart as
+  // well.
   typedef struct {
     longint close_edge;
     longint last_out_edge;
@@ -509,8 +510,12 @@ module nesol_mce_tb;
     longint start_event;
     longint first_out_edge;
     longint index;
-    latency_class_t bound_class;
+    latency_class_t latency_class;
     int latency;
+    longint last_out_edge;
+    int beats;
+    bit ready_to_last;
+    int idle;
   } latency_entry_t;
 
   localparam int EGRESS_LOG_SIZE = 4096;
@@ -569,54 +574,72 @@ module nesol_mce_tb;
     entry.first_out_edge = packet_first_edge;
     entry.index = egress_log_base + egress_log.size() - 1;
     entry.latency = int'(packet_first_edge - packet.start_event);
+    entry.ready_to_last = last_ready_low_edge <= packet.start_event;
+    entry.last_out_edge = edge_number;
+    entry.beats = packet_beats;
+    entry.idle = packet_idle;
     if (owes_zero_words(packet))
-      entry.bound_class = LATENCY_TRUNCATED;
+      entry.latency_class = LATENCY_TRUNCATED;
     else if (owes_chunks_of_all_ports(packet))
-      entry.bound_class = LATENCY_EIGHT_PORTS;
+      entry.latency_class = LATENCY_EIGHT_PORTS;
     else
-      entry.bound_class = LATENCY_PLAIN;
+      entry.latency_class = LATENCY_PLAIN;
     latency_pending.push_back(entry);
   endfunction
 
   function automatic void latency_check(latency_entry_t entry);
     int latency;
-    int bound;
+    int last_latency;
+    int excess;
     string why;
     latency = entry.latency;
-    case (entry.bound_class)
+    latency_samples++;
+    if (latency > latency_max) latency_max = latency;
+    case (entry.latency_class)
       LATENCY_TRUNCATED: begin
         truncated_latency_samples++;
         if (latency > truncated_latency_max) truncated_latency_max = latency;
-        bound = TRUNCATED_LATENCY;
-        why = ", may owe zero words, above the listed figure of that known miss";
+        why = ", may owe zero words";
       end
       LATENCY_EIGHT_PORTS: begin
         eight_port_latency_samples++;
         if (latency > eight_port_latency_max) eight_port_latency_max = latency;
-        bound = EIGHT_PORT_LATENCY;
-        why = ", may owe chunks of all eight ports, above the listed figure of that known miss";
+        why = ", may owe chunks of all eight ports";
       end
-      default: begin
-        latency_samples++;
-        if (latency > latency_max) latency_max = latency;
-        bound = 16;
-        why = "";
-      end
+      default: why = "";
     endcase
     latency_judged.push_back(entry);
     if (latency_judged.size() > 64)
       void'(latency_judged.pop_front());
-    if (latency > bound)
-      report_error($sformatf("packet %0d of slot %0d: first beat at edge %0d, %0d cycles after its start event at %0d with egress free%s, bound %0d",
+    if (latency > 16)
+      report_error($sformatf("packet %0d of slot %0d: first beat at edge %0d, %0d cycles after its start event at %0d with egress free%s, bound 16",
                              entry.number, entry.slot, entry.first_out_edge - scoreboard.r0_edge, latency,
-                             entry.start_event - scoreboard.r0_edge, why, bound));
+                             entry.start_event - scoreboard.r0_edge, why));
+
+    // Last beat, with out_tready high throughout
+    if (!entry.ready_to_last)
+      return;
+    last_latency = int'(entry.last_out_edge - entry.start_event);
+    excess = last_latency - (entry.beats - 1);
+    last_beat_samples++;
+    if (excess > last_beat_excess_max) last_beat_excess_max = excess;
+    if (excess > 16)
+      report_error($sformatf("packet %0d of slot %0d: last beat at edge %0d, %0d cycles after its start event at %0d with egress free%s, bound 16 + %0d for %0d beats (%0d idle cycles inside)",
+                             entry.number, entry.slot, entry.last_out_edge - scoreboard.r0_edge, last_latency,
+                             entry.start_event - scoreboard.r0_edge, why, entry.beats - 1, entry.beats,
+                             entry.idle));
+  endfunction
+
+  // Cycles from the start event to the last beat beyond the beats less one
+  function automatic int last_beat_excess(mce_packet packet);
+    return int'(packet.last_out_edge - packet.start_event) - (ceil_div(packet.words + HEADER_WORDS, 4) - 1);
   endfunction
 
   // Class that a recent packet was judged in, -1 when it was not judged
   function automatic int judged_class(int number);
     foreach (latency_judged[index])
       if (latency_judged[index].number == number)
-        return int'(latency_judged[index].bound_class);
+        return int'(latency_judged[index].latency_class);
     return -1;
   endfunction
 
@@ -654,6 +677,7 @@ module nesol_mce_tb;
       packet_first_edge = edge_number;
       packet_ready_low = last_ready_low_edge;
       packet_beats = 0;
+      packet_idle = 0;
       length_bytes = int'(out_tdata_sample[10:0]);
       if (length_bytes >= 8 && length_bytes <= 1024 && length_bytes % 8 == 0)
         packet_expected_beats = ceil_div(length_bytes / 8 + HEADER_WORDS, 4);
@@ -693,6 +717,7 @@ module nesol_mce_tb;
     if (out_tlast_sample) begin
       mce_packet packet;
       in_packet = 0;
+      if (packet_idle > packet_idle_max) packet_idle_max = packet_idle;
       packet = scoreboard.check_packet(packet_words, packet_first_edge, edge_number);
       if (packet.parsed) begin
         if (packet.start_event >= packet_first_edge)
@@ -1143,6 +1168,8 @@ module nesol_mce_tb;
       if (out_held && (!out_tvalid_sample || out_tdata_sample != held_tdata || out_tkeep_sample != held_tkeep ||
                        out_tlast_sample != held_tlast))
         report_error("out_tvalid or the beat changed before out_tready");
+      if (in_packet && !out_tvalid_sample && out_tready)
+        packet_idle++;
       if (out_tvalid_sample && out_tready) begin
         last_transfer_edge = edge_number;
         transfer_log.push_back(edge_number);
@@ -1505,6 +1532,13 @@ module nesol_mce_tb;
       $display("FIGURE eight_port_close_to_egress_cycles %0d", eight_port_latency_max);
       $display("FIGURE eight_port_close_to_egress_samples %0d", eight_port_latency_samples);
     end
+    if (last_beat_samples > 0) begin
+      $display("FIGURE close_to_last_beat_excess_cycles %0d", last_beat_excess_max);
+      $display("FIGURE close_to_last_beat_samples %0d", last_beat_samples);
+    end else if (required)
+      report_error("no packet left with egress free and out_tready high to its last beat, so the last beat was not measured");
+    if (scoreboard.delivered_packets > 0)
+      $display("FIGURE packet_idle_cycles %0d", packet_idle_max);
   endtask
 
   // Exact runs: send one record once its placement is certain. Returns 0
@@ -1988,7 +2022,7 @@ module nesol_mce_tb;
   // port starts one to three records at one edge, and about a third of them
   // end with an early tlast, so their zero words are still owed when the
   // packet closes. The egress check holds every packet whose start event
-  // finds egress free to 16 cycles, or to the bound of its listed miss.
+  // finds egress free to 16 cycles, and its last beat to 16 + B - 1.
   // A packet closed earlier in its burst whose record is still arriving
   // keeps egress busy, so only some bursts give a sample.
   localparam int BURST_TRIALS = 100;
@@ -1996,8 +2030,6 @@ module nesol_mce_tb;
   task automatic burst_latency();
     int first_number;
     int cut_key;
-    int burst_max;
-    int burst_samples;
     record_plan_t plan;
     mce_packet packet;
     latency_part_start();
@@ -2021,8 +2053,10 @@ module nesol_mce_tb;
     packet = packet_of(cut_key);
     if (packet == null || packet.number != (first_number & 16'hFFFF))
       report_error("bench: the packet of port 7 was not the first of its burst to leave");
-    else
+    else begin
       $display("FIGURE burst_directed_close_to_egress_cycles %0d", int'(packet.first_out_edge - packet.start_event));
+      $display("FIGURE burst_directed_close_to_last_beat_excess_cycles %0d", last_beat_excess(packet));
+    end
 
     // Random bursts, the round-robin pointer moved by a one-beat record
     for (int trial = 0; trial < BURST_TRIALS; trial++) begin
@@ -2041,15 +2075,15 @@ module nesol_mce_tb;
     end
     burst_quiet(QUIET_EDGES);
 
-    burst_max = latency_max > truncated_latency_max ? latency_max : truncated_latency_max;
-    if (eight_port_latency_max > burst_max) burst_max = eight_port_latency_max;
-    burst_samples = latency_samples + truncated_latency_samples + eight_port_latency_samples;
-    if (burst_samples > 0)
-      $display("FIGURE burst_close_to_egress_cycles %0d", burst_max);
-    $display("FIGURE burst_close_to_egress_samples %0d", burst_samples);
-    if (burst_samples < BURST_TRIALS / 5)
+    if (latency_samples > 0)
+      $display("FIGURE burst_close_to_egress_cycles %0d", latency_max);
+    $display("FIGURE burst_close_to_egress_samples %0d", latency_samples);
+    if (last_beat_samples > 0)
+      $display("FIGURE burst_close_to_last_beat_excess_cycles %0d", last_beat_excess_max);
+    $display("FIGURE burst_packet_idle_cycles %0d", packet_idle_max);
+    if (latency_samples < BURST_TRIALS / 5)
       report_error($sformatf("only %0d burst packets left with egress free in %0d bursts, expected %0d at least",
-                             burst_samples, BURST_TRIALS, BURST_TRIALS / 5));
+                             latency_samples, BURST_TRIALS, BURST_TRIALS / 5));
     latency_part_end();
     configure(1024, 896, 65535);
   endtask
@@ -2062,17 +2096,21 @@ module nesol_mce_tb;
   endtask
 
   // Latency figures of one part of a run, merged into the run's at its end
-  int part_saved [6];
+  int part_saved [9];
 
   function automatic void latency_part_start();
     part_saved = '{latency_max, latency_samples, truncated_latency_max, truncated_latency_samples,
-                   eight_port_latency_max, eight_port_latency_samples};
+                   eight_port_latency_max, eight_port_latency_samples, last_beat_excess_max, last_beat_samples,
+                   packet_idle_max};
     latency_max = 0;
     latency_samples = 0;
     truncated_latency_max = 0;
     truncated_latency_samples = 0;
     eight_port_latency_max = 0;
     eight_port_latency_samples = 0;
+    last_beat_excess_max = 0;
+    last_beat_samples = 0;
+    packet_idle_max = 0;
   endfunction
 
   function automatic void latency_part_end();
@@ -2082,6 +2120,9 @@ module nesol_mce_tb;
     truncated_latency_samples += part_saved[3];
     if (part_saved[4] > eight_port_latency_max) eight_port_latency_max = part_saved[4];
     eight_port_latency_samples += part_saved[5];
+    if (part_saved[6] > last_beat_excess_max) last_beat_excess_max = part_saved[6];
+    last_beat_samples += part_saved[7];
+    if (part_saved[8] > packet_idle_max) packet_idle_max = part_saved[8];
   endfunction
 
   // One packet of truncated records to slot 0, one record from each of
@@ -2116,9 +2157,12 @@ module nesol_mce_tb;
                              packet.start_event - scoreboard.r0_edge));
     else if (truncated_latency_samples != samples + 1)
       report_error("bench: egress was not idle when the packet of truncated records closed");
-    else
+    else begin
       $display("FIGURE truncated_%0dx%0d_beat%0d_close_to_egress_cycles %0d", records, length, last_beat,
                int'(packet.first_out_edge - packet.start_event));
+      $display("FIGURE truncated_%0dx%0d_beat%0d_close_to_last_beat_excess_cycles %0d", records, length, last_beat,
+               last_beat_excess(packet));
+    end
   endtask
 
   // Bursts of mostly truncated records. After a quiet spell every port
@@ -2157,6 +2201,9 @@ module nesol_mce_tb;
     if (truncated_latency_samples > 0)
       $display("FIGURE truncated_burst_close_to_egress_cycles %0d", truncated_latency_max);
     $display("FIGURE truncated_burst_close_to_egress_samples %0d", truncated_latency_samples);
+    if (last_beat_samples > 0)
+      $display("FIGURE truncated_burst_close_to_last_beat_excess_cycles %0d", last_beat_excess_max);
+    $display("FIGURE truncated_burst_packet_idle_cycles %0d", packet_idle_max);
     if (truncated_latency_samples < TRUNCATED_TRIALS / 2)
       report_error($sformatf("only %0d packets of truncated records left with egress free in %0d bursts",
                              truncated_latency_samples, TRUNCATED_TRIALS));
@@ -2271,6 +2318,7 @@ module nesol_mce_tb;
                              judged_class(packet.number), expected_class.name()));
     latency = int'(packet.first_out_edge - packet.start_event);
     $display("FIGURE %s_close_to_egress_cycles %0d", name, latency);
+    $display("FIGURE %s_close_to_last_beat_excess_cycles %0d", name, last_beat_excess(packet));
   endtask
 
   task automatic paused_hosts_latency();
@@ -4296,6 +4344,12 @@ module nesol_mce_tb;
     latency_samples = 0;
     truncated_latency_max = 0;
     truncated_latency_samples = 0;
+    eight_port_latency_max = 0;
+    eight_port_latency_samples = 0;
+    last_beat_excess_max = 0;
+    last_beat_samples = 0;
+    packet_idle_max = 0;
+    packet_idle = 0;
     ready_percent = 100;
     ready_period = 0;
     ready_hold = 0;
