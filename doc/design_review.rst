@@ -528,19 +528,14 @@ runs in ``runs/``.
        owes, written up to eight words a cycle, and its first beat leaves
        20 cycles after the start event, against 16.
      - serious
-     - None in the design. Zero chunks of up to three rows bring four cut
-       records to 16 cycles, five to 18 and bursts to 19, but need 53.07%
-       utilization against 52 +- 1% (run 21). Writing no
-       zero words at all needs a mark for every payload row egress reads.
-       The interface states the exception and the miss is listed as
-       pending.
-     - ``latency`` run (directed packets of 2 to 8 cut records, and 60
-       bursts of mostly cut records after quiet spells)
-     - misses: 20 cycles for four cut records, 23 for five, 25 for eight
-       16-word records from eight ports, and 23 at worst over the bursts at
-       seeds 1 to 8, held to 25. Packets of well-framed records,
-       and of cut records written 16 edges before the start event, pass at
-       16
+     - Egress takes a packet at the head of the egress queue at once and
+       reads behind the writer, each row waiting until its words are
+       written (runs 27 and 28). Zero chunks of up to three rows were not
+       enough (run 21).
+     - ``latency`` run (directed packets of 2 to 8 cut records, and
+       bursts of mostly cut records after quiet spells), held to 16
+     - passes: 7 cycles in every case and burst (run 28); the run fails
+       on the RTL before the change with 17 to 25 cycles
    * - B21
      - A close paced by egress while a host pauses inside the record of the
        chosen packet: that packet stays closed and incomplete, and no
@@ -585,13 +580,13 @@ runs in ``runs/``.
        leaves first, and the first packet's first beat came 35 cycles after
        its start event with egress idle.
      - serious
-     - Egress takes packets in the order of their start events, each once
-       it is complete (commit ``82475af``).
+     - Egress takes packets in the order of their start events (commit
+       ``82475af``).
      - ``latency`` run (start order: paced closes one and two edges after
        the start event, threshold closes around it)
-     - passes: 11 cycles for the paced closes and for threshold closes two
-       or more edges after the start event; the case gives 35 and 36 on
-       the RTL before ``82475af``, and 43 for the threshold closes
+     - passes: 7 cycles for the paced closes and for threshold closes two
+       or more edges after the start event (run 28); the case gives 35 and
+       36 on the RTL before ``82475af``, and 43 for the threshold closes
    * - B25
      - The interface's edges of the paced close left out a record behind a
        record cut short by an early ``tlast`` (checked only after its last
@@ -612,11 +607,11 @@ runs in ``runs/``.
        are granted one a cycle, and the first beat leaves 17 cycles after
        the start event with egress free. Seven ports give 16.
      - serious
-     - None in the design. The chunks share one grant a cycle, and egress
-       starts a packet only once every row of it is written. The interface
-       states the exception, and the miss is listed as pending.
-     - ``latency`` run (chunks of eight and seven ports at the start event)
-     - misses: 17 cycles, held to that listed figure
+     - Egress reads behind the writer (row B20), so the first beat waits
+       only for row 0.
+     - ``latency`` run (chunks of eight and seven ports at the start event),
+       held to 16
+     - passes: 7 cycles (run 28)
    * - B27
      - Four ports place 32-word records in packet A, which closes by
        threshold, and pause. Port 4's record closes packet B and ends, and
@@ -625,23 +620,21 @@ runs in ``runs/``.
        leaves 21 to 23 cycles after its start event with the egress port
        idle.
      - minor
-     - None in the design. A was closed before B's start event and had not
-       been transferred, so egress is not free for B. Granting the chunks
-       of queued packets first needs 53.03% utilization against 52 +- 1%
-       (run 24). The interface states the wait.
+     - Urgent sources go in egress order: those of packets in the egress
+       queue or being read first, then those of packets still waiting for
+       their hosts (run 28). Two order matrices of 28 flops each keep it.
      - ``latency`` run (head of the queue behind chunks of a packet closed
        earlier)
-     - passes: B leaves before A and is not counted as finding egress free
+     - passes: B leaves before A, 7 cycles after its start event (run 28)
    * - B28
      - Eight ports each send a 16-word record to one packet and pause
        after beat 0, then all send beat 1 with an early ``tlast`` at one
        edge. Sixteen chunks are owed, and the first beat leaves 25 cycles
        after the start event, above the 23 that the interface gave.
      - serious
-     - None in the design (row B20). The interface gives 25 and the bench
-       holds packets with cut records to it.
-     - ``latency`` run (cut records of eight ports)
-     - misses: 25 cycles, held to that listed figure
+     - Egress reads behind the writer (row B20).
+     - ``latency`` run (cut records of eight ports), held to 16
+     - passes: 7 cycles (run 28)
    * - B29
      - Packets with one start event leave in context order, but which
        context a new packet takes can depend on the edge at which egress
@@ -660,3 +653,28 @@ runs in ``runs/``.
      - every bench run (the scoreboard checks every word of each packet
        that leaves)
      - passes
+   * - B31
+     - With egress reading behind the writer, a packet of one 31-word
+       record cut after its second beat waited 34 cycles for its own zero
+       chunks, and its last beat of 9 left 69 cycles after the start event
+       with egress free, against 24 for a packet without gaps. Its
+       source lost its urgency once egress took the packet, and urgent
+       sources went in the order of closes.
+     - serious
+     - A source stays urgent while egress reads its packet, and urgent
+       sources go in egress order (row B27). The interface bounds the last
+       beat at ``16 + B - 1`` cycles after the start event.
+     - every run that judges latency (last-beat bound and idle cycles
+       inside packets)
+     - passes: worst excess of the last beat over ``B - 1`` 9 cycles, at
+       most 5 idle cycles in a row (run 28)
+   * - B32
+     - The read interlock looks at the F, P and holding registers for row 0
+       of a packet taken in the cycle of its pop, and a packer stall can
+       keep that row there. No bench run reached the case, so removing any
+       of those terms survived as a mutant.
+     - major
+     - Directed cases sweep a low-threshold packet's arrival across the
+       reading of a long packet, so that its row 0 meets a packer stall.
+     - ``latency`` run (interlock sweep)
+     - pending the run of the new cases

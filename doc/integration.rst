@@ -486,6 +486,11 @@ the bench's reset run saw the first beat accepted after 3 (run 26). The
 four-state reset check (``make check-reset``) found no unknown control
 output after either reset at these lengths (run 26).
 
+The packet engine must also accept ``out_tvalid`` low between two beats of
+one packet. Egress starts a packet before every word of it has been written,
+and a beat whose row is still being written waits. The interface bounds the
+packet's last beat (Throughput and latency).
+
 Scan
 ----
 

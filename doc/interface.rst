@@ -249,8 +249,12 @@ a record with a late ``tlast`` that beat is beat ``N - 1``. Packets with the
 same start event leave in the order of their context numbers. Where the
 edge at which a context frees (see Packing) leaves open which context such
 a packet took, their order is free. A packet is complete when it is closed
-and every word of its records, zero words included, has been written. It
-leaves once it is complete, and the packets after it wait until then.
+and every word of its records, zero words included, has been written.
+Egress starts a packet as soon as it is first in this order, complete or
+not, and each beat waits until its words have been written, so
+``out_tvalid`` can fall between two beats of a packet even while
+``out_tready`` is high. The bounds on this are given under Throughput and
+latency.
 
 Packing
 -------
@@ -412,8 +416,8 @@ idle port sends a one-beat record to a slot with no open packet, its first
 beat accepted at edge ``t``. The record's slot is checked in the cycle after
 edge ``t``, and the port wants a context from edge ``t + 1``. The record is
 decided at ``t + 2`` and waits. The fullest open packet is flagged at
-``t + 3`` and closes at ``t + 4``. Egress takes it once it is complete and
-issues its first five reads. The packet has at least eleven beats, so six
+``t + 3`` and closes at ``t + 4``. Egress takes it and issues its first
+five reads. The packet has at least eleven beats, so six
 or more are still left to issue, and a second record to another empty slot
 then closes nothing. Neither record is placed while ``out_tready`` stays
 low.
@@ -462,33 +466,25 @@ packet of the stream is closed on demand. The derivation is in :doc:`plan`
 (Throughput).
 
 A packet's close-to-egress latency runs from its start event to the edge at
-which its first beat is transferred on the egress port. When egress is free
-at the start event, that is every other packet closed by then has been
-transferred, and ``out_tready`` stays high, the latency is at most 16
-cycles, with two exceptions that miss the specification's 16 cycles and are
-listed in ``signoff/pending``:
+which its first beat is transferred on the egress port. Egress is free at
+the start event when every other packet closed by then has been
+transferred. When egress is free and ``out_tready`` stays high, the first
+beat of a packet of ``B`` beats is transferred at most 16 cycles after its
+start event and its last beat at most ``16 + B - 1`` cycles after it. A
+packet therefore never ends later than one sent without a gap after the
+full latency. Gaps come from records whose words are still being written
+at the start event, such as a record cut short by an early ``tlast``, whose
+zero words follow its last beat, or records of several ports whose last
+beats are still in their ingress buffers.
 
-* The packet holds records of all eight ports whose last beats are still in
-  their ingress buffers at the start event. One chunk is granted a cycle,
-  so the last of them enters the A register seven edges after the first,
-  and the first beat can come 17 cycles after the start event. Such a
-  packet sends its first beat at most 17 cycles after its start event.
-* The packet holds a record cut short by an early ``tlast``. The zero words
-  of such a record are written after its last beat, up to eight words a
-  cycle, and the packet waits for them. Four 32-word records cut on their
-  first beat in one packet take 20 cycles, five 25-word records 23, and
-  eight 16-word records from eight ports, each cut on its second beat, 25.
-  Such a packet sends its first beat at most 25 cycles after its start
-  event.
-
-A packet closed after the start event has a later start event and leaves
-after the packet. While a packet is closed but not complete, the rest of its
-records goes ahead of all other traffic. Among such packets the one closed
-first goes first, and records whose packets closed at the same edge go in
-port order. A packet at the head of the egress queue can therefore wait for
-chunks of a packet that closed earlier and still waits for beats from its
-hosts. Egress is not free for it by the definition above, because that
-packet was closed by its start event and has not been transferred.
+Once a packet is closed, the rest of its records goes ahead of all other
+traffic. Records of the packets that egress sends or has queued go first,
+in the order in which egress sends the packets, and then those of packets
+that are closed but still wait for beats from their hosts, in the order of
+their closes. Records that join either group at the same edge go in the
+order in which they were placed. A packet at the head of the egress queue
+never waits for the chunks of a packet behind it, but it does wait while
+an earlier packet is sent, and egress is then not free for it.
 
 CSR port
 --------

@@ -51,9 +51,8 @@ cycle, where one beat per cycle would give 20, 24 and 24.
        egress reads that bank in this cycle; the SRAM writes at the next edge
    * - E
      - ``mce_egress``
-     - Take packets in the order of their start events once they are
-       complete, read their rows in order, prepend the header and stream
-       them
+     - Take packets in the order of their start events, read their rows
+       in order as they are written, prepend the header and stream them
 
 The A register holds the grant and the chunk's control fields, not its data.
 The chunk's beats stay in the source's buffer until the chunk leaves the A
@@ -77,14 +76,20 @@ next record waits until the last one has been granted. A record of 32 words
 with ``tlast`` on its first beat therefore takes its first chunk and three
 zero chunks.
 
-A source is urgent while its record in progress sits in a closed packet. It
-becomes urgent at the edge after the close, also when the close came from the
-placement of its own first chunk, because the fit result that starts its
-record comes back at that edge. Urgent sources are granted ahead of the
-others, in the order in which they became urgent, so the packet that closed
-first is completed first. An 8 x 8 age matrix keeps that order, and sources
-that became urgent at the same edge go by index. The rest share the grant
-round robin.
+A source is urgent while its record in progress sits in a closed packet,
+including one that egress is already reading. It becomes urgent at the edge
+after the close, also when the close came from the placement of its own
+first chunk, because the fit result that starts its record comes back at
+that edge. Urgent sources are granted ahead of the others, in the order in
+which egress will read their rows. Sources whose packet is in the egress
+queue or being read go first, in the order in which their packets joined
+the queue, and then the sources of packets that are closed but still wait
+for beats from their hosts, in the order in which they became urgent.
+Sources that enter either group at the same edge go in the order in which
+their records were placed, so the rows of one packet are written about in
+the order in which egress reads them. Both orders are total, so each is kept
+in the 28 flops of the lower triangle of an 8 x 8 matrix. The rest share the
+grant round robin.
 
 Stall
 ~~~~~
@@ -177,10 +182,9 @@ buffer tells whether its framing is still inside the record at its head or
 inside the record in progress, and the arbiter maps those flags to the
 contexts of the records, so the queue needs no per-context beat count. An
 order matrix of 276 flops keeps the join order, and contexts that join at
-the same edge go in context order. Egress takes the head only once it is
-complete. A packet closed after another packet's start event therefore
-leaves after it, even when its own words are all written and the other
-packet still waits for its last rows.
+the same edge go in context order. Egress takes the head as soon as it is
+there and reads behind the writer (see `Egress`_), so a packet closed after
+another packet's start event leaves after it.
 
 Close on demand
 ~~~~~~~~~~~~~~~
@@ -261,9 +265,9 @@ same bank in most cycles and stops the in-order reader.
 Egress
 ------
 
-Egress takes complete contexts from the head of the egress queue, holding a current
-and a next packet so that back-to-back packets stream with at most one idle
-cycle between them. It cuts each packet into beat tokens, one a cycle, and
+Egress takes contexts from the head of the egress queue as soon as they are
+there, holding a current and a next packet so that back-to-back packets
+stream with at most one idle cycle between them. It cuts each packet into beat tokens, one a cycle, and
 each token reads one row (row ``j`` for beat ``j``) except a final beat made
 of the carry alone. It reads the packet's rows ``0`` to ``ceil(F/4) - 1``, and builds each output beat
 from lanes 2 and 3 of the previous row (a carry register) and lanes 0 and 1
@@ -275,28 +279,47 @@ cycle, so ``out_tready`` may stop at any time and a packet streams at one
 beat a cycle while it stays high. When the last row of a
 packet has been read, its context is freed.
 
+A token that reads a row waits while any word of that row is still owed.
+The words still owed to a closed packet sit in 16 places, each of which
+knows its context and the row of its first owed word: the record in progress
+of each of the eight sources, a later or zero chunk in the A register, the F
+register, the packer's three P registers and the three bank holding
+registers. A closed packet takes no new words and its rows are read in order,
+so every owed range starts at or after the row read next, and comparing that
+row with each place's first row is enough. Words only ever leave the owed
+places, so a row found written stays written. The current packet's next row
+is therefore compared a cycle ahead into a register, which keeps the 16
+compares off the issue path, and a stale result can only make egress wait.
+A packet taken in the cycle in which it is popped reads row 0, which only a
+first chunk in the F register, a P register or a holding register can still
+owe, because a first chunk carries at least four words or its whole record.
+Those places are looked up in the one-hot head of the egress queue.
+
 Close-to-egress latency
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A packet joins the egress queue one edge after its start event. If it is at
-the head and its last row enters the SRAM input registers at edge ``W``, the
-packet is complete at ``W``, egress takes it and issues its first read at
-``W+1``, the SRAM input registers take the read at ``W+2``, the SRAM reads at
-``W+3``, the data register takes the row at ``W+4``, the output register at
-``W+5``, and the first beat is transferred at ``W+6``. Ahead of that, the
-closing chunk passes the A, F and P stages and its holding register in about
-four edges. With egress free, a packet closed by its last chunk sends its
-first beat 10 to 11 edges after its start event, and one whose words were
-all written before it 8 edges after it. Bursts from every port reach 14 to
-15 (bench ``latency`` run), against the limit of 16. A stall for a bank conflict
-adds one edge, and a truncated record adds one edge for each zero chunk, that
-is for each eight zero words beyond the four that a lone tail beat carries.
-Because urgent sources go in the order of their closes, the chunks still owed
-to a closed packet wait only for those owed to packets that closed before
-it. They also wait for one another, one grant a cycle: when eight ports
-each still hold a chunk of the packet at its start event, the last of them
-enters the A register seven edges after the first, and the first beat comes
-17 cycles after the start event.
+A packet joins the egress queue one edge after its start event, and egress
+takes it from the head in the next cycle. When its row 0 is written by
+then, egress issues the read at once, the SRAM input registers take it at
+the next edge, the SRAM reads one edge later, and the data register and the
+output register follow, so the first beat is transferred 7 cycles after the
+start event (bench ``latency`` run, every class, every seed). A later row
+that is still owed holds the packet's next beat, which is the gap that the
+interface allows.
+
+Egress cannot wait for a packet to be complete and still meet the limit of
+16 cycles. Eight 16-word records from eight ports, each cut short on its
+second beat, owe 64 data words and 64 zero words after the start event. At
+one chunk of at most eight words a grant, that is at least 16 grants before
+the last row is written, and with the pipeline the first beat would come
+about 25 cycles after the start event. Eight 8-word records whose last
+beats are all in their ingress buffers need eight grants and would come at
+17. Reading behind the writer sends both at 7 (run 28). The interface bounds the last beat at
+``16 + B - 1`` cycles after the start event, and urgent sources go in egress
+order so that the packet that egress reads gets its words first. The worst
+excess of the last beat over ``B - 1`` is 9 cycles over the bench's runs,
+and idle cycles inside a packet come only in the ``latency`` and ``framing``
+runs, at most 5 in a row (run 28).
 
 Throughput
 ----------
@@ -313,7 +336,7 @@ there are more live slots than the 24 contexts. Two stages then spend a
 cycle on every packet without moving payload:
 
 * Egress sends a packet of ``N`` 32-byte records as ``N + 1`` beats, since
-  the 16-byte header shifts the payload by half a beat. Complete packets
+  the 16-byte header shifts the payload by half a beat. Written packets
   stream back to back, so ``out <= 32N / (N + 1)`` bytes a cycle.
 * The fit stage decides one first chunk a cycle, placed or not, and a
   32-byte record is one chunk. Packets of this stream are closed on
