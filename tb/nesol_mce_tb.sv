@@ -1963,6 +1963,7 @@ module nesol_mce_tb;
     start_order_latency();
     free_context_check();
     paced_close_check();
+    interlock_latency();
     check_counters();
   endtask
 
@@ -2678,6 +2679,151 @@ module nesol_mce_tb;
   task automatic paced_close_check();
     paced_close_behind(0);
     paced_close_behind(1);
+  endtask
+
+  // Egress read interlock
+  //
+  // Egress takes the packet at the head of its queue at once and reads
+  // behind the writer, so the row it wants next can still be in the packer
+  // or in a holding register. Packet X, one 30-word record of port 0, sits in
+  // context c - 1, and packet Y, one 4-word record of port 1, closes by
+  // threshold at its placement in context c. X's last row lies in the bank of
+  // Y's row 0, so a Y placed as egress reads that row finds its row 0 held
+  // back while egress takes it.
+  localparam int INTERLOCK_DELAY_LOW = 8;
+  localparam int INTERLOCK_DELAY_HIGH = 24;
+  localparam int WRITTEN_LATENCY = 7;
+
+  task automatic interlock_trial(int delay);
+    int x_key;
+    int y_key;
+    longint x_first;
+    mce_packet packet;
+    send_record(0, plan_record(0, 30), x_key);
+    x_first = scoreboard.records[x_key].first_edge;
+    while (edge_count < x_first + delay) step();
+    send_record(1, plan_record(1, 4), y_key);
+    wait_delivered(x_key, 500);
+    wait_delivered(y_key, 500);
+    packet = packet_of(y_key);
+    if (packet != null && (packet.keys.size() != 1 || packet.reason != REASON_THRESHOLD))
+      report_error($sformatf("bench: packet %0d of port 1 holds %0d records and closed with reason %0d", packet.number,
+                             packet.keys.size(), packet.reason));
+    step(QUIET_EDGES);
+  endtask
+
+  // Y takes every context from 1 to 23 in turn. One-word packets of slots 8
+  // up stay open below the threshold and hold the contexts below X.
+  task automatic interlock_sweep();
+    configure(1024, 32, 65535);
+    burst_quiet(QUIET_EDGES);
+    for (int y_context = 1; y_context < CONTEXTS; y_context++) begin
+      if (y_context > 1) begin
+        host_queue[2 + y_context % 6].push_back(plan_record(6 + y_context, 1));
+        while (!hosts_idle()) step();
+        step(QUIET_EDGES);
+      end
+      check_status(y_context - 1);
+      for (int delay = INTERLOCK_DELAY_LOW; delay <= INTERLOCK_DELAY_HIGH; delay++)
+        interlock_trial(delay);
+    end
+    flush();
+    configure(1024, 896, 65535);
+  endtask
+
+  // Packer stalls. Ports 2 to 7 each hold an open packet of five words, so
+  // each of their 8-word records is written from an offset of 1 mod 4 and
+  // covers three rows, one in every bank. Packet X of port 0 closes by the
+  // threshold of 256 bytes at its placement and is read while those records
+  // are written, and the packer stalls whenever a row waits in a P register
+  // for a holding register whose bank egress reads. Packet Y, a 32-word
+  // record of port 1 cut after beat 0, closes at its placement as X ends.
+  // The offsets sweep the edge at which egress takes Y over the stalls, so
+  // that at some of them Y's row 0 is still in the F register or goes to a
+  // P register as egress compares it.
+  task automatic stall_trial(int prefill, int w_delay, int y_delay);
+    int x_key;
+    int y_key;
+    longint x_first;
+    record_plan_t plan;
+    mce_packet packet;
+    for (int source = 2; source < SOURCES; source++)
+      host_queue[source].push_back(plan_record(6 + source, 5));
+    if (prefill > 0)
+      host_queue[0].push_back(plan_record(0, prefill));
+    while (!hosts_idle()) step();
+    step(QUIET_EDGES);
+
+    send_record(0, plan_record(0, prefill > 0 ? 34 - prefill : 32), x_key);
+    x_first = scoreboard.records[x_key].first_edge;
+    while (edge_count < x_first + w_delay) step();
+    for (int source = 2; source < SOURCES; source++)
+      host_queue[source].push_back(plan_record(6 + source, 8));
+    while (edge_count < x_first + y_delay) step();
+    plan = plan_record(1, 32);
+    plan.early_beat = 0;
+    send_record(1, plan, y_key);
+    wait_delivered(x_key, 500);
+    wait_delivered(y_key, 500);
+    packet = packet_of(y_key);
+    if (packet != null && (packet.keys.size() != 1 || packet.reason != REASON_THRESHOLD))
+      report_error($sformatf("bench: packet %0d of port 1 holds %0d records and closed with reason %0d", packet.number,
+                             packet.keys.size(), packet.reason));
+    flush();
+  endtask
+
+  task automatic stall_sweep();
+    int prefills [2] = '{0, 3};
+    configure(1024, 256, 65535);
+    burst_quiet(QUIET_EDGES);
+    foreach (prefills[index])
+      for (int w_delay = 7; w_delay <= 10; w_delay++)
+        for (int y_delay = 12; y_delay <= 19; y_delay++)
+          stall_trial(prefills[index], w_delay, y_delay);
+    configure(1024, 896, 65535);
+  endtask
+
+  // A packet whose words were all written before its start event finds its
+  // rows written when egress takes it, and with egress free its first beat
+  // comes exactly WRITTEN_LATENCY cycles after its start event. One packet
+  // of one to four words opens in each context, 20 edges apart, and each
+  // closes by a timeout of 600 cycles with the one before it gone.
+  task automatic written_packets();
+    int keys [CONTEXTS];
+    int latency_high;
+    mce_packet packet;
+    configure(1024, 896, 600);
+    burst_quiet(QUIET_EDGES);
+    for (int index = 0; index < CONTEXTS; index++) begin
+      send_record(index % SOURCES, plan_record(index, 1 + index % 4), keys[index]);
+      step(20);
+    end
+    check_status(CONTEXTS);
+    foreach (keys[index])
+      wait_delivered(keys[index], 1000);
+    latency_high = 0;
+    foreach (keys[index]) begin
+      packet = packet_of(keys[index]);
+      if (packet == null)
+        continue;
+      if (packet.first_out_edge - packet.start_event > latency_high)
+        latency_high = int'(packet.first_out_edge - packet.start_event);
+      if (packet.reason != REASON_TIMEOUT || packet.keys.size() != 1 || judged_class(packet.number) != int'(LATENCY_PLAIN))
+        report_error($sformatf("bench: packet %0d of slot %0d closed with reason %0d and was not judged with egress free",
+                               packet.number, packet.slot, packet.reason));
+      else if (packet.first_out_edge - packet.start_event != WRITTEN_LATENCY)
+        report_error($sformatf("packet %0d of slot %0d, written before its close at %0d: first beat at %0d, expected %0d cycles after",
+                               packet.number, packet.slot, packet.close_edge - scoreboard.r0_edge,
+                               packet.first_out_edge - scoreboard.r0_edge, WRITTEN_LATENCY));
+    end
+    $display("FIGURE written_close_to_egress_cycles %0d", latency_high);
+    configure(1024, 896, 65535);
+  endtask
+
+  task automatic interlock_latency();
+    interlock_sweep();
+    stall_sweep();
+    written_packets();
   endtask
 
   // One record size from every source to one slot
@@ -4320,7 +4466,7 @@ module nesol_mce_tb;
 
     // Watchdog at about twice the length of a passing run
     case (test_name)
-      "latency": edge_limit = 110000;
+      "latency": edge_limit = 200000;
       "framing", "backpressure": edge_limit = 9000;
       "single": edge_limit = 80000;
       "csr": edge_limit = 36000;
