@@ -2731,6 +2731,25 @@ module nesol_mce_tb;
     configure(1024, 896, 65535);
   endtask
 
+  // Threshold change with records at rest
+  task automatic set_threshold(int threshold);
+    while (!hosts_idle()) step();
+    if (exact_mode) begin
+      step(QUIET_PLACE_EDGES);
+      model.set_config(model.mtu_words * 8, clamp_threshold(threshold), model.timeout_edges, edge_count);
+    end
+    csr_write(ADDR_THRESHOLD, threshold);
+    step(8);
+  endtask
+
+  // One record that opens a packet, placed before the next one is sent
+  task automatic open_packet(int source, int slot, int words, output int key);
+    host_queue[source].push_back(plan_record(slot, words));
+    while (!hosts_idle()) step();
+    key = host_key[source];
+    step(4);
+  endtask
+
   // Packer stalls. Ports 2 to 7 each hold an open packet of five words, so
   // each of their 8-word records is written from an offset of 1 mod 4 and
   // covers three rows, one in every bank. Packet X of port 0 closes by the
@@ -2741,18 +2760,62 @@ module nesol_mce_tb;
   // The offsets sweep the edge at which egress takes Y over the stalls, so
   // that at some of them Y's row 0 is still in the F register or goes to a
   // P register as egress compares it.
-  task automatic stall_trial(int prefill, int w_delay, int y_delay);
+  //
+  // Y lands in every context in turn. Port p's packet sits in context
+  // y - 9 + p and X in y - 1, modulo 24, which keeps the bank of every row
+  // relative to Y's. Lower contexts are held by one-word packets, and a
+  // context that must be free for X or Y but lies below one of these is
+  // first taken by a 6-word packet and freed by a threshold of 48 bytes.
+  task automatic stall_layout(int prefill, int y_context);
+    int x_context;
+    int top;
+    int placeholder;
+    int key;
+    int vacated_keys [$];
+    int source_at [CONTEXTS];
+    x_context = (y_context + CONTEXTS - 1) % CONTEXTS;
+    foreach (source_at[position])
+      source_at[position] = -1;
+    for (int source = 2; source < SOURCES; source++)
+      source_at[(y_context + CONTEXTS - 9 + source) % CONTEXTS] = source;
+    if (prefill > 0)
+      source_at[x_context] = 0;
+    top = 0;
+    foreach (source_at[position])
+      if (source_at[position] >= 0)
+        top = position;
+
+    placeholder = 14;
+    for (int position = 0; position <= top; position++) begin
+      if (source_at[position] == 0)
+        open_packet(0, 0, prefill, key);
+      else if (source_at[position] > 0)
+        open_packet(source_at[position], 6 + source_at[position], 5, key);
+      else if (position == x_context || position == y_context) begin
+        open_packet(1, 2 + vacated_keys.size(), 6, key);
+        vacated_keys.push_back(key);
+      end else begin
+        open_packet(1, placeholder, 1, key);
+        placeholder++;
+      end
+    end
+
+    if (vacated_keys.size() > 0) begin
+      set_threshold(48);
+      foreach (vacated_keys[index])
+        wait_delivered(vacated_keys[index], 500);
+      set_threshold(256);
+    end
+    step(QUIET_EDGES);
+  endtask
+
+  task automatic stall_trial(int prefill, int y_context, int w_delay, int y_delay);
     int x_key;
     int y_key;
     longint x_first;
     record_plan_t plan;
     mce_packet packet;
-    for (int source = 2; source < SOURCES; source++)
-      host_queue[source].push_back(plan_record(6 + source, 5));
-    if (prefill > 0)
-      host_queue[0].push_back(plan_record(0, prefill));
-    while (!hosts_idle()) step();
-    step(QUIET_EDGES);
+    stall_layout(prefill, y_context);
 
     send_record(0, plan_record(0, prefill > 0 ? 34 - prefill : 32), x_key);
     x_first = scoreboard.records[x_key].first_edge;
@@ -2772,52 +2835,70 @@ module nesol_mce_tb;
     flush();
   endtask
 
+  // X opens its own context below Y's unless it joins a prefill, so Y
+  // reaches context 0 only with a prefill. Contexts 0 and 7 take every pair
+  // of offsets, and the others one offset of the port records each to keep
+  // the run short.
   task automatic stall_sweep();
     int prefills [2] = '{0, 3};
+    int w_low;
+    int w_high;
     configure(1024, 256, 65535);
     burst_quiet(QUIET_EDGES);
     foreach (prefills[index])
-      for (int w_delay = 7; w_delay <= 10; w_delay++)
-        for (int y_delay = 12; y_delay <= 19; y_delay++)
-          stall_trial(prefills[index], w_delay, y_delay);
+      for (int y_context = prefills[index] > 0 ? 0 : 1; y_context < CONTEXTS; y_context++) begin
+        w_low = y_context == 0 || y_context == 7 ? 7 : 7 + y_context % 4;
+        w_high = y_context == 0 || y_context == 7 ? 10 : w_low;
+        for (int w_delay = w_low; w_delay <= w_high; w_delay++)
+          for (int y_delay = 12; y_delay <= 19; y_delay++)
+            stall_trial(prefills[index], y_context, w_delay, y_delay);
+      end
     configure(1024, 896, 65535);
   endtask
 
   // A packet whose words were all written before its start event finds its
   // rows written when egress takes it, and with egress free its first beat
   // comes exactly WRITTEN_LATENCY cycles after its start event. One packet
-  // of one to four words opens in each context, 20 edges apart, and each
-  // closes by a timeout of 600 cycles with the one before it gone.
+  // of two to four words opens in each context in turn and closes as the
+  // threshold drops to 16 bytes, so the holding register of its bank still
+  // holds the address of its row 0. One-word packets of slots 8 up stay
+  // open below the threshold and hold the contexts below it.
   task automatic written_packets();
-    int keys [CONTEXTS];
+    int key;
     int latency_high;
+    longint egress_free_edge;
     mce_packet packet;
-    configure(1024, 896, 600);
+    configure(1024, 896, 65535);
     burst_quiet(QUIET_EDGES);
-    for (int index = 0; index < CONTEXTS; index++) begin
-      send_record(index % SOURCES, plan_record(index, 1 + index % 4), keys[index]);
-      step(20);
-    end
-    check_status(CONTEXTS);
-    foreach (keys[index])
-      wait_delivered(keys[index], 1000);
     latency_high = 0;
-    foreach (keys[index]) begin
-      packet = packet_of(keys[index]);
+    egress_free_edge = edge_count;
+    for (int position = 0; position < CONTEXTS; position++) begin
+      if (position > 0)
+        open_packet((position + 1) % SOURCES, 7 + position, 1, key);
+      send_record(position % SOURCES, plan_record(position % 8, 2 + position % 3), key);
+      step(20);
+      set_threshold(16);
+      wait_delivered(key, 1000);
+      set_threshold(896);
+      check_status(position);
+
+      packet = packet_of(key);
       if (packet == null)
         continue;
       if (packet.first_out_edge - packet.start_event > latency_high)
         latency_high = int'(packet.first_out_edge - packet.start_event);
-      if (packet.reason != REASON_TIMEOUT || packet.keys.size() != 1 || judged_class(packet.number) != int'(LATENCY_PLAIN))
-        report_error($sformatf("bench: packet %0d of slot %0d closed with reason %0d and was not judged with egress free",
-                               packet.number, packet.slot, packet.reason));
+      if (packet.reason != REASON_THRESHOLD || packet.keys.size() != 1 || packet.start_event <= egress_free_edge)
+        report_error($sformatf("bench: packet %0d of slot %0d closed with reason %0d at %0d, egress free from %0d",
+                               packet.number, packet.slot, packet.reason, packet.start_event - scoreboard.r0_edge,
+                               egress_free_edge - scoreboard.r0_edge));
       else if (packet.first_out_edge - packet.start_event != WRITTEN_LATENCY)
         report_error($sformatf("packet %0d of slot %0d, written before its close at %0d: first beat at %0d, expected %0d cycles after",
                                packet.number, packet.slot, packet.close_edge - scoreboard.r0_edge,
                                packet.first_out_edge - scoreboard.r0_edge, WRITTEN_LATENCY));
+      egress_free_edge = packet.last_out_edge;
     end
     $display("FIGURE written_close_to_egress_cycles %0d", latency_high);
-    configure(1024, 896, 65535);
+    flush();
   endtask
 
   task automatic interlock_latency();
@@ -4466,7 +4547,7 @@ module nesol_mce_tb;
 
     // Watchdog at about twice the length of a passing run
     case (test_name)
-      "latency": edge_limit = 200000;
+      "latency": edge_limit = 600000;
       "framing", "backpressure": edge_limit = 9000;
       "single": edge_limit = 80000;
       "csr": edge_limit = 36000;
