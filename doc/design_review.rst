@@ -675,6 +675,10 @@ runs in ``runs/``.
        of those terms survived as a mutant.
      - major
      - Directed cases sweep a low-threshold packet's arrival across the
-       reading of a long packet, so that its row 0 meets a packer stall.
-     - ``latency`` run (interlock sweep)
-     - pending the run of the new cases
+       reading of a long packet in every context, so that its row 0 sits
+       in a holding register, in the F register during a packer stall or
+       on its way to a P register when egress takes it. Packets whose words
+       were all written are held to exactly 7 cycles.
+     - ``latency`` run (interlock sweep, stall sweep, written packets)
+     - passes; the sign-off's mutants of the interlock terms are all
+       caught (90% of the general draw, 100% of the control draw, run 28)

@@ -472,7 +472,8 @@ transferred. When egress is free and ``out_tready`` stays high, the first
 beat of a packet of ``B`` beats is transferred at most 16 cycles after its
 start event and its last beat at most ``16 + B - 1`` cycles after it. A
 packet therefore never ends later than one sent without a gap after the
-full latency. Gaps come from records whose words are still being written
+full latency. A packet whose words were all written before its start event
+sends its first beat exactly 7 cycles after the start event. Gaps come from records whose words are still being written
 at the start event, such as a record cut short by an early ``tlast``, whose
 zero words follow its last beat, or records of several ports whose last
 beats are still in their ingress buffers.

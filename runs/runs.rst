@@ -311,3 +311,15 @@ means the stage was not reached or the figure was not measured.
      - -
      - 9,957 (synthesis)
      - :doc:`27_zero_behind`
+   * - 28
+     - layout of egress reading behind the writer, with urgent sources in
+       egress order and a registered read interlock: global route; detailed
+       routing in progress. Bench, coverage and mutants pass, the first
+       beat 7 cycles after the start event in every latency class
+     - -9.4 (global route)
+     - -0.036
+     - -0.8 (global route)
+     - none
+     - -
+     - 10,007.2 (synthesis)
+     - :doc:`28_read_behind`

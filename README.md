@@ -23,12 +23,16 @@ this scale; the white frame marks the window of [a larger
 picture](doc/images/nesol_mce_corner.png) of the south end of the second
 bank channel, where they are drawn dotted under the wires.
 
-**The current RTL is signed off.** Run 26 (`runs/26_layout.rst`) laid
-out the RTL of commit `82475af` from synthesis, and the
-sign-off and every own check ran on its final database at commit
-`1cc1ebc`, whose RTL, flow, constraints and sign-off configuration are
-those of this commit (later commits change documents, run records and the
-pending list only):
+**The current RTL is not signed off yet.** Egress now reads a packet
+behind the writer (below), and run 28 (`runs/28_read_behind.rst`) lays
+out that RTL from synthesis. Detailed routing is in progress, and its
+sign-off has not run. Bench, coverage and mutants pass on it
+(`signoff run --only lock,design,bench,coverage,mutants`).
+
+The last signed-off layout is run 26 (`runs/26_layout.rst`), of the RTL
+of commit `82475af`. The sign-off and every own check ran on its final
+database at commit `1cc1ebc`, whose RTL, flow, constraints and sign-off
+configuration were those of `82475af`:
 
     SIGNOFF PASS nesol_mce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -75,27 +79,26 @@ together fill together while egress idles and then close together (run
 windows, but it adds a close to the interface, fails the bench's examples
 of the paced close and does not fit the frozen outline (run 25,
 `runs/25_dry_close.patch`, which applies at `a703229`).
-A packet that holds a record cut short by an early `tlast` waits for that
-record's zero words and can leave egress up to 25 cycles after its start
-event, against 16. Zero chunks of up to three rows bring the directed cases
-of four and five cut records to 16 and 18 but do not fit the frozen outline
-(run 21, `runs/21_zero_rows.patch`, which applies at `0339975`). A packet
-whose records from all eight ports still have their last beats in the
-ingress buffers at its start event leaves 17 cycles after it, because the
-eight chunks are granted one a cycle. Letting egress read a packet behind
-the writer, with an interlock on rows that still owe words, brings every
-packet of both kinds to 7 cycles at 52.57% utilization (run 27,
-`runs/27_zero_behind.patch`, which applies at `1cc1ebc`). It is not
-adopted: packets gain idle cycles inside (up to 33 in a row), which
-the interface does not provide for, and the issue path in egress misses by
-48 ps in the synthesis estimate, so it needs an interface change and a
-layout of its own.
+
+**Egress reads behind the writer.** On the RTL of `1cc1ebc` a packet that
+held a record cut short by an early `tlast` waited for that record's zero
+words and left egress up to 25 cycles after its start event, and a packet
+whose records from all eight ports still had their last beats in the
+ingress buffers left 17 cycles after it, against 16. Egress now takes a
+packet at once and reads each row as soon as it is written, and urgent
+sources go in egress order. Every packet that the bench judges with egress
+free sends its first beat 7 cycles after its start event, and its last
+beat at most 9 cycles after `B - 1`, against the interface's `16 + B - 1`.
+`out_tvalid` can fall inside a packet while a row is still being written
+(at most 2 idle cycles in a row at the sign-off's seed). The change is in
+commits `e12b075`, `0b43a78` and `0141cce`, at 52.71% utilization
+(runs 27 and 28).
 
 RTL freeze: the RTL of commit `d875c27` was frozen, with bench, coverage and
 mutants passing on it, and the core outline for 52% of its netlist fixed
 at 232.848 x 157.680 um (die 237.168 x 162.000 um). Since then an RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Six changes went in after the freeze. Commit `0ef37b9`: closes
+its commit. Seven changes went in after the freeze. Commit `0ef37b9`: closes
 on demand are held back while enough closed packets drain (the bench's
 all-slot 32-byte stream, 18.0 to 22.1 B/cycle, and the workload, 27.2 to
 29.8 B/cycle in), and a kit AND gate opened by the unit's running flag on
@@ -106,7 +109,10 @@ its start event, against 16). Commit `e13624a`: STATUS could read 0x101 at
 the edge where the last context freed. Commits `0339975`, `33a761b` and
 `82475af`, above: nine streams of 32- to 48-byte records over 20 to 32
 slots under 25 B/cycle, the review's record waiting beside free contexts,
-and a packet overtaken at egress by one closed after its start event. Bench,
+and a packet overtaken at egress by one closed after its start event.
+Commits `e12b075`, `0b43a78` and `0141cce`, above: the bench's `latency` run
+held to 16 cycles fails on the RTL before them, with first beats of 17 to
+25 cycles for packets of cut records and of chunks of eight ports. Bench,
 coverage and mutants pass on each (`signoff run --only
 lock,design,bench,coverage,mutants`).
 
@@ -114,25 +120,24 @@ lock,design,bench,coverage,mutants`).
 
 Bench, coverage and mutant figures are measured on the current RTL, at the
 sign-off's seed. Layout figures come from run 26, the signed-off layout of
-the current RTL.
+the RTL of `1cc1ebc`, before egress read behind the writer.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Payload in, workload | at least 25 B/cycle | 30.81 | bench `workload` |
+| Payload in, workload | at least 25 B/cycle | 30.43 | bench `workload` |
 | Payload out, workload | at least 25 B/cycle | 30.78 | bench `workload` |
-| Close-to-egress latency | at most 16 cycles | 11 (workload), 14 worst over the 38 packets after bursts from every port that found egress free, 13 for the directed burst, 11 for a packet whose start event falls one or two edges before another packet's close paced by egress, or two to four edges before its close by threshold | bench `latency` |
-| Close-to-egress latency, packets that may owe zero words of a record cut short by an early `tlast` | at most 16 cycles | 20 for four 32-word records cut on beat 0, 23 for five 25-word records, 25 for eight 16-word records from eight ports cut on beat 1, 21 at worst over bursts of cut records at the sign-off's seed and 23 over seeds 1 to 8 (misses, pending) | bench `latency` |
-| Close-to-egress latency, packets whose records from all eight ports still have last beats in the ingress buffers at the start event | at most 16 cycles | 17 for eight 8-word records, 16 for seven (misses, pending) | bench `latency` |
-| Single-size streams, 32 to 256 bytes over 1 to 32 slots, and the mixed workload over 12 to 32 slots | at least 25 B/cycle in and out | all 57 windows pass (least 25.22 in, 25.25 out, the second of eight draws of 32-byte records over all 32 slots; `allslots32` 25.76 in, 25.78 out) | bench `single`, `demand`, `workload` |
+| Close-to-egress latency, first beat | at most 16 cycles | 7 for every packet judged with egress free: the workload, bursts from every port, bursts of cut records, cut records of eight ports, chunks of eight ports, packets behind paced closes | bench `latency`, `workload` |
+| Close-to-egress latency, last beat of `B` | at most `16 + B - 1` cycles | at most 9 cycles over `B - 1` (bursts); at most 2 idle cycles in a row inside a packet | bench `latency` |
+| Single-size streams, 32 to 256 bytes over 1 to 32 slots, and the mixed workload over 12 to 32 slots | at least 25 B/cycle in and out | all 57 windows pass (least 25.20 in, the seventh of eight draws of 32-byte records over all 32 slots, and 25.34 out, its redraw; `allslots32` 26.00 in, 25.92 out) | bench `single`, `demand`, `workload` |
 | Draws and windows of 22- to 32-slot streams that the bench does not take: 40, 32 or 40, and 32 to 48-byte records over 22 slots, 32-byte records over 24 and 32 slots | at least 25 B/cycle in and out | 20,000 cycles after 5,000: 25.56 in and 25.57 out at least, least 2,000-cycle part 25.02 out; 2,000 cycles after 500 from an empty block: down to 22.85 in and 24.02 out; after the workload mix without a drain: 22.06 out (32-byte records over 24 slots) and 24.96 in (all 32 slots) (misses, pending) | bench `stream`, seeds 1 to 12 and default, runs 23 and 25 |
 | Cells | specification: about 50,000; limit 100,000 | plan (Size): about 76,000 at synthesis, about 86,000 final; measured 77,005 at synthesis (flow) and 88,271 final in run 26 | sign-off `size` |
 | Core clock | 1.0 GHz at SS | setup +5.5 ps (SS); hold +8.0 ps (SS), +6.6 ps (TT), +2.9 ps (FF); extracted, sign-off | sign-off `slack` |
 | Slew and capacitance | 320 ps, Liberty | 0 pins over, worst 318.3 ps at SS, sign-off `electrical` | sign-off |
 | Clock slew at register pins | 60 ps at TT | 50.8 ps at worst, sign-off `clocks` | sign-off |
-| Utilization at the floorplan | 52% | 52.70% (run 26) | `floorplan.rpt` |
+| Utilization at the floorplan | 52% | 52.71% (run 28; run 26 52.70%) | `floorplan.rpt` |
 | Static IR drop per rail | 2.5% | 1.15% worst rail (VSS) at 75.2 mW, sign-off `ir` | sign-off |
-| Coverage, lines and branches | 90% | 100% (974 of 974) and 99.7% (366 of 367) | sign-off `coverage` |
-| Mutants caught, general and control | 85% and 70% | 86.7% (26 of 30) and 100% (20 of 20) | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 100% (1,016 of 1,016) and 99.7% (379 of 380) | sign-off `coverage` |
+| Mutants caught, general and control | 85% and 70% | 90% (27 of 30) and 100% (20 of 20) | sign-off `mutants` |
 | SLVT share | at most 35% of cells | 1.4% of 88,271 | `make check-slvt` |
 | Idle standard-cell power | at most 15% of full load | 10.9% (4.239 of 38.889 mW) (typical, extracted) | `make check-idle-power` |
 | Clock trunk wire on M6 and M7 | at least 95% | 95.4% of 6,464.7 um on 157 trunk nets | `make check-trunk` |
@@ -144,10 +149,9 @@ the current RTL.
 | Hand-off views read back | every view | passes: flat timing in both modes at three corners, abstract and models in a top, GDS | `make handoff` |
 
 Bench, coverage and mutant figures come from `signoff run` on the RTL as
-committed. The four surviving general mutants change no port in any cycle
-of any bench run: an SRAM write enable held during reads, a scan enable
-inverted at one gate, and the egress and packer activity flags held on
-(clock enables that change only idle power). The cell count is the plan's
+committed. The three surviving general mutants are an SRAM write enable held
+during reads, a scan enable inverted at one gate, and the egress activity
+flag held on, a clock enable that changes only idle power. The cell count is the plan's
 corrected estimate, measured unit by unit in the plan's Size section. The
 timing of paths through the SRAMs rests on a typical-only model and is an
 estimate.
