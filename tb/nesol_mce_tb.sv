@@ -4545,7 +4545,7 @@ module nesol_mce_tb;
     model = new();
     edge_count = 0;
 
-    // Watchdog at about twice the length of a passing run
+    // Watchdog at two to three times the length of a passing run
     case (test_name)
       "latency": edge_limit = 600000;
       "framing", "backpressure": edge_limit = 9000;
