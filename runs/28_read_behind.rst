@@ -165,13 +165,18 @@ four threads. The floorplan, flow and constraints are those of run 26.
 The clock tree holds the mean latencies of its gates' sinks within 442 to
 449 ps at SS. Global routing left no congested gcell and 157 trunk nets on
 M6 and M7. As in run 26, whose ECO stage closed from -5.7 ps and also
-repairs hold at FF, detailed routing goes on from here.
+repairs hold at FF, detailed routing went on from here.
+
+Detailed routing ended with 0 violations after 74 minutes at 12 threads
+(43,087 after the first pass, 0 after the ninth), with 821.9 mm of wire
+(run 26: 81 minutes, 817.6 mm after its final stage). The ECO stage started
+from the routed database at 12 threads.
 
 Not run
 -------
 
-Detailed routing, the ECO stage, the final stage, the views and the
-sign-off of this layout have not run yet. No gate-level or four-state
+The ECO stage, the final stage, the views and the sign-off of this layout
+have not run yet. No gate-level or four-state
 simulation of the new RTL has run. The ``stream`` run takes less at three
 of four seeds than before (25.41 to 25.84 against 25.46 to 25.98 B/cycle
 in), and a build with the new order but the old compare gave the same

@@ -313,8 +313,8 @@ means the stage was not reached or the figure was not measured.
      - :doc:`27_zero_behind`
    * - 28
      - layout of egress reading behind the writer, with urgent sources in
-       egress order and a registered read interlock: global route; detailed
-       routing in progress. Bench, coverage and mutants pass, the first
+       egress order and a registered read interlock: detailed routing with
+       0 violations, ECO stage in progress. Bench, coverage and mutants pass, the first
        beat 7 cycles after the start event in every latency class
      - -9.4 (global route)
      - -0.036

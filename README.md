@@ -25,8 +25,8 @@ bank channel, where they are drawn dotted under the wires.
 
 **The current RTL is not signed off yet.** Egress now reads a packet
 behind the writer (below), and run 28 (`runs/28_read_behind.rst`) lays
-out that RTL from synthesis. Detailed routing is in progress, and its
-sign-off has not run. Bench, coverage and mutants pass on it
+out that RTL from synthesis. Detailed routing ended with 0 violations,
+the ECO stage is in progress, and its sign-off has not run. Bench, coverage and mutants pass on it
 (`signoff run --only lock,design,bench,coverage,mutants`).
 
 The last signed-off layout is run 26 (`runs/26_layout.rst`), of the RTL
